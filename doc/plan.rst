@@ -1,0 +1,257 @@
+Cumberland-DCR specification
+============================
+
+Cumberland-DCR reads printed dot codes from the pixel stream of a packaging-line camera. Pixels arrive four per cycle on a 32-bit stream at the west edge. A detector finds dark dots, a decoder fits a lattice to them, samples the lattice sites and sends the code on a 32-bit result stream at the east edge. A register port on the north edge, in its own clock domain, holds thresholds and status. The block is built flat as one level, ``dcr``, with top module ``dcr_top``, in IHP SG13G2.
+
+The ports, stream protocols, result record and register map are in the interface description (``interface.rst``). This document fixes the function bit for bit, the pipeline, the clocks and resets, the floorplan and the sizes and margins that follow from them. The reference model in ``model/`` is written from it.
+
+Frames and lines
+----------------
+
+A frame is a sequence of lines, and a line is a sequence of beats of four pixels. Pixel 0 of a beat, in ``pix_data[7:0]``, is the leftmost. A beat is accepted in a cycle in which ``pix_valid`` and ``pix_ready`` are both high.
+
+=====================  ==========================================================
+item                   rule
+=====================  ==========================================================
+line length            2 to 256 beats (8 to 1,024 pixels), the same for every line of a frame
+frame height           5 to 1,024 lines. Lines from 1,024 on are accepted and not tested
+frame start            an accepted beat with ``pix_sof`` while no frame is open
+line end               an accepted beat with ``pix_eol``, or with ``pix_eof``
+frame end              an accepted beat with ``pix_eof``
+outside a frame        beats without ``pix_sof`` are accepted and discarded
+``pix_sof`` in a frame ignored, and the beat is taken as an ordinary beat
+=====================  ==========================================================
+
+Frames fill the two dot lists in turn, starting with list 0 after reset. The smallest legal frame has 2 beats by 5 lines and tests one line of four centres.
+
+Dot detection
+-------------
+
+Write ``P[y][x]`` for the pixel of line ``y`` and column ``x`` of the frame, both counted from 0. A centre ``(xc, yc)`` is tested when ``2 <= xc <= 4W - 3`` and ``2 <= yc <= min(H, 1024) - 3``, where ``W`` is the line length in beats and ``H`` the frame height. Its window holds the 25 pixels ``p(dy, dx) = P[yc + dy][xc + dx]`` for ``dy, dx`` in -2 to 2. Windows that reach beyond the frame are never tested, so no pixel of an earlier frame or an unwritten SRAM word is ever used.
+
+Every figure below is an unsigned or two's-complement integer, and ``>>`` is an arithmetic shift (a floor).
+
+==============  ======================================================================
+name            definition
+==============  ======================================================================
+``ring``        sum of the 16 pixels with ``max(|dx|, |dy|) = 2``, shifted right by 4
+``core``        ``(7 * S) >> 6``, with ``S`` the sum of the 9 pixels with ``max(|dx|, |dy|) <= 1``
+``D``           ``ring - core``, signed
+candidate       ``D >= T_contrast`` (``DETECT[7:0]``)
+minimum         ``p(0,0) < p(dy,dx)`` for the 12 neighbours before the centre in raster order (``dy < 0``, or ``dy = 0`` and ``dx < 0``), and ``p(0,0) <= p(dy,dx)`` for the 12 after it
+dot             a tested centre that is a candidate and a minimum
+contrast        ``D >> 1``, 7 bits
+strong          ``D >= T_strong`` (``DETECT[15:8]``)
+==============  ======================================================================
+
+The minimum breaks ties by position, so two dots are always at least three pixels apart in ``x`` or in ``y``. A beat therefore yields at most two dots, at pixels 0 and 3.
+
+The sub-pixel offset comes from the darkness ``w(dy, dx) = max(0, ring - p(dy, dx))`` of the nine core pixels. With ``Nx`` the sum of ``w(dy, 1) - w(dy, -1)`` over ``dy``, ``Ny`` the sum of ``w(1, dx) - w(-1, dx)`` over ``dx``, and ``Den`` the sum of all nine, each offset in quarter pixels is
+
+* 0 where ``8 * |N| < Den``,
+* 1 with the sign of ``N`` where ``8 * |N| < 3 * Den``,
+* 2 with the sign of ``N`` otherwise.
+
+The dot's position is ``x = 4 * xc + qx`` and ``y = 4 * yc + qy`` in quarter pixels (10.2 fixed point, 12 bits each).
+
+Dot record
+----------
+
+=========  ===========================================
+bits       field
+=========  ===========================================
+31:20      ``x``, quarter pixels
+19:8       ``y``, quarter pixels
+7:1        contrast
+0          strong
+=========  ===========================================
+
+Dot list
+--------
+
+Dots enter the list in raster order of their centres: by line, then by column. A list holds at most 512 dots. A dot found when the frame's list already holds 512 is dropped, the count stays at 512 and the frame's list-full flag is set.
+
+The dots of a beat go into a 32-entry FIFO in front of the list SRAM, which takes one write a cycle. Each FIFO entry carries its list number. ``pix_ready`` is low in every cycle that follows a cycle in which the FIFO held 16 entries or more. At most 15 beats are in flight between the pins and the FIFO, and the FIFO gains at most one entry a cycle while it drains, so it never overflows and no dot is lost in it.
+
+An end-of-frame marker follows the frame's last beat through the detector and the FIFO. The list is handed to the decoder when the marker leaves the FIFO, with its list number, dot count and list-full flag. The decoder never reads the list that the detector is filling, because ``pix_ready`` stays low after an accepted ``pix_eof`` until the list that the next frame will fill is free: neither waiting for the decoder nor being decoded.
+
+Decoder
+-------
+
+The decoder takes handed lists in order, one at a time. A decode runs up to three vote passes (``CONTROL[1:0]``, where 0 acts as 1), a transform and a sampling step, and ends when the result record has been sent.
+
+Vote pass
+~~~~~~~~~
+
+Every pass starts by clearing both histogram banks. A bank holds 1,024 bins of 16-bit counts, two to a 32-bit word: bin ``b`` lies in word ``b >> 1``, bits 15:0 for an even ``b`` and 31:16 for an odd one.
+
+The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH`` most recent predecessors ``m = n-1, n-2, ...`` (those that exist). For each pair:
+
+1. ``(dx, dy) = (x_n - x_m, y_n - y_m)`` in quarter pixels.
+2. The pair qualifies only if ``V_min <= |dx| + |dy| <= V_max`` (``VOTE_RANGE``).
+3. The bank is 0 where ``|dx| >= |dy|`` and 1 otherwise. Bank 0 negates the displacement where ``dx < 0``, bank 1 where ``dy < 0``. The primary component ``dp`` is then ``dx`` in bank 0 and ``dy`` in bank 1, and the secondary ``ds`` is the other.
+4. The bin is ``b = by * 32 + bx``. In pass 1, ``bx = dp >> 2`` and ``by = (ds >> 2) + 16``, and the pair qualifies only where ``1 <= dp <= 127`` and ``-64 <= ds <= 63``. In passes 2 and 3, ``bx = dp - op`` and ``by = ds - os``, with the window origin of the bank given below, and the pair qualifies only where both lie in 0 to 31.
+
+Of the qualified pairs of a dot, each bank counts the first two in the order of ``m``, nearest predecessor first, and drops the rest. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and revision A counts such votes in ``STRONG_VOTES``.
+
+Bank 0 collects displacements along the code's rows and bank 1 those along its columns. Neighbours along a row therefore never take the vote of a column neighbour, and the two lattice vectors are never parallel.
+
+Peak and vector
+~~~~~~~~~~~~~~~
+
+After the votes, each bank is read in bin order and its peak is the first bin with the highest count. A peak count of 0 in either bank ends the decode with status ``no lattice``.
+
+The vector of the bank is the count-weighted mean of the values of the peak bin and its eight neighbours (those inside the 32 by 32 bins), in 1/64 pixel:
+
+=================  ================================  ================================
+pass               primary value                     secondary value
+=================  ================================  ================================
+1                  ``64 * bx + 24``                  ``64 * (by - 16) + 24``
+2, 3               ``16 * (op + bx)``                ``16 * (os + by)``
+=================  ================================  ================================
+
+Each mean is ``floor((2 * num + den) / (2 * den))``, with ``num`` the sum of count times value and ``den`` the sum of counts. It is rounded to the nearest 1/64 pixel, halves upwards. Vector ``a = (ax, ay)`` comes from bank 0, whose primary is ``x``, and ``b = (bx, by)`` from bank 1, whose primary is ``y``.
+
+The window origin of a bank for the next pass is its vector rounded to quarter pixels, less 16: ``op = ((vp + 8) >> 4) - 16`` and ``os = ((vs + 8) >> 4) - 16``, with ``vp`` and ``vs`` the vector's primary and secondary components. Passes 2 and 3 so count every quarter-pixel displacement within 4 pixels of the last vector in a bin of its own, and the mean of the nine bins is the mean of those votes, with four more fraction bits than a dot position. A site 15 pitches from the origin is then placed within a small fraction of a site.
+
+Lattice inverse
+~~~~~~~~~~~~~~~
+
+After the last pass, with ``det = ax * by - bx * ay``:
+
+* ``det <= 0`` ends the decode with status ``no lattice``,
+* ``recip = floor(2**44 / det)``,
+* ``m00 = (by * recip) >> 20``, ``m01 = (-bx * recip) >> 20``, ``m10 = (-ay * recip) >> 20``, ``m11 = (ax * recip) >> 20``.
+
+Over the supported pitches of 4 to 28 pixels each ``m`` fits 18 signed bits.
+
+Transform and site map
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bank 0 is cleared again and holds the site map: 128 by 128 bits, site ``(i, j)`` at bit ``(i + 64) & 31`` of word ``(j + 64) * 4 + ((i + 64) >> 5)``. Dot 0 of the list is the origin. For every dot ``n``, with ``dx = x_n - x_0`` and ``dy = y_n - y_0``:
+
+* ``fi = m00 * dx + m01 * dy`` and ``fj = m10 * dx + m11 * dy``, in units of ``2**-20`` site,
+* ``i = (fi + 2**19) >> 20`` and ``j = (fj + 2**19) >> 20``,
+* the dot is on the lattice if both remainders ``fi - (i << 20)`` and ``fj - (j << 20)`` lie in ``-2**18`` to ``2**18``, and in range if ``i`` and ``j`` lie in -64 to 63.
+
+A dot on the lattice and in range sets its site bit and widens the bounding box ``imin, imax, jmin, jmax``. Other dots are ignored. The code size ``N`` is ``CODE_SIZE[4:0]``, limited to 4 to 16. A box that is not ``N`` by ``N`` ends the decode with status ``size``.
+
+Sampling and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sampled grid is ``G[r][c]``, the site bit of ``(imin + c, jmin + r)`` for ``r`` and ``c`` in 0 to ``N - 1``: a 1 is a dot. ``R[r]`` is the parity of the missing dots (zeros) of row ``r`` and ``C[c]`` that of column ``c``.
+
+A printed code is laid out so that, in its own orientation, row 0 and column 1 have an odd number of missing dots and every other row and column an even number. Eight orientations ``o = 4 * swap + 2 * flip_r + flip_c`` are tried. With ``e(k)`` the vector that is 1 at ``k`` alone, orientation ``o`` matches where
+
+* without swap, ``R = e(flip_r ? N-1 : 0)`` and ``C = e(flip_c ? N-2 : 1)``,
+* with swap, ``C = e(flip_r ? N-1 : 0)`` and ``R = e(flip_c ? N-2 : 1)``.
+
+For ``N >= 4`` at most one orientation can match a code. Where none or more than one matches, the decode ends with status ``orientation``. The code in its own orientation is ``K[r][c] = G[rho][gamma]``, with ``u = flip_r ? N-1-r : r``, ``v = flip_c ? N-1-c : c`` and ``(rho, gamma) = swap ? (v, u) : (u, v)``. Code bit ``k`` is ``K[k / N][k % N]``, and code word ``w`` carries bits ``32w`` to ``32w + 31``, the first in bit 0. The last word is padded with zeros.
+
+Result
+~~~~~~
+
+Every decode sends one record: a header word and, with status ``decoded``, the ``ceil(N*N / 32)`` code words. The header's layout and the status codes are in the interface description.
+
+Decode schedule
+~~~~~~~~~~~~~~~
+
+``decode_cycles`` counts from the cycle after a frame's last beat is accepted to the cycle in which that frame's last result word is accepted, with ``res_ready`` held high and the decoder idle when the frame ends.
+
+==========================================  =======================  =========================
+step                                        cycles, 512 dots         worst case
+==========================================  =======================  =========================
+drain of the detector and FIFO              about 40                 about 50
+clear of both banks, each pass              512                      512
+votes, each pass                            515 (one dot a cycle)    1,030 (two cycles a dot)
+peak scan, neighbours and means, each pass  about 600                about 600
+inverse, beside the site-map clear          512                      512
+transform and site map                      about 520                about 520
+sampling, orientation and result            about 80                 about 80
+three passes in all                         about 6,100              about 7,650
+==========================================  =======================  =========================
+
+A dot takes a second vote cycle only where a bank has more than one qualified pair, which a clean code at its set range never gives. The worst case stays under the 8,000 cycles of the requirements.
+
+Pipeline
+--------
+
+=====================  ==================================================================================
+unit                   structure
+=====================  ==================================================================================
+``dcr_pix_in``         registers at the pins for data, valid and the three flags, the ready register, line and frame counters, write stage
+``dcr_linebuf``        four 256-word line SRAMs as a ring, read one beat ahead of the write, output registers at the SRAM pins that load only on accepted beats, row rotation
+``dcr_window``         5 rows by 12 columns, clock-gated by accepted beats. A beat is tested when the next beat arrives, and a line's last beat in the cycle after it
+``dcr_detect_lane``    four lanes, one per centre of a beat, pipelined for the ring and core sums, the minimum test and the offsets
+``dcr_dotlist``        compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
+``dcr_vote``           ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, range and bin, one for the per-bank select, registered beside each bank
+``dcr_hist_bank``      two banks, read-modify-write in four stages: read issue, bank data register at the SRAM pins, compare, bypass and increment in one cycle, and the write from the result register
+``dcr_peak``           scan of both banks, the neighbour reads, the weighted means
+``dcr_lattice``        inverse and transform, with ``dcr_mult`` multipliers of two pipeline stages
+``dcr_sampler``        bounding box, site reads, orientation and code words
+``dcr_result``         output registers with a two-entry skid buffer
+``dcr_seq``            passes and steps, list ownership, decode-cycle counter
+``dcr_regs``           the register file in the ``clk`` domain
+``dcr_regport``        the port front end and the handshake crossing in the ``clk_reg`` domain
+=====================  ==================================================================================
+
+The read-modify-write of a bank compares and bypasses on the 9-bit word address and the whole 32-bit word, and adds to the addressed half, because the write port writes whole words. The bypass covers the three votes in flight, so back-to-back votes to one bin never stall. A read of the word that the write port writes in the same cycle is suppressed and served from the bypass, because the SRAM has no conflict handling. The line buffer reads column ``k + 1`` while it writes column ``k``, so its two ports never meet on one address either.
+
+SRAM contents are unknown after reset. Both banks are cleared at the start of every pass, no window that reaches beyond the frame is tested, and the dot count bounds every list read, so nothing depends on an unwritten word.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ==================================================================================
+clock          period      reaches
+=============  ==========  ==================================================================================
+``clk``        8.51 ns     everything but the port front end, from the middle of the south edge
+``clk_reg``    20 ns       the port front end, from the north edge beside the register pins. Asynchronous to ``clk``
+=============  ==========  ==================================================================================
+
+In mode ``shift`` (``scan_en`` and ``scan_mode`` high) both clocks run at 40 ns. Clock gates sit on the window rows, the line-buffer output registers, the vote lanes' predecessor registers and the decode datapath, with ``scan_en`` as their test enable.
+
+The two domains meet only in the register crossing. The port front end passes a request level to ``clk`` and the register file answers with an acknowledge level. Both idle at 0 and cross through two-flop synchronizers. Address, write data and read data sit in holding registers without reset, which stay unchanged while the other side samples them. An access is done on the rising request level and then the acknowledge rises, the host sees ``reg_ack``, lowers ``reg_req``, and ``reg_ack`` falls only once the request and acknowledge levels are both low again. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with ``set_false_path -hold``.
+
+``rst_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer in their own domain. Each also reaches the other domain as a level through a two-flop data synchronizer. It never drives a reset pin there.
+
+=================  ==================================================================================
+event              what happens
+=================  ==================================================================================
+``rst_n`` alone    every ``clk`` register returns to its reset value: the pixel pipeline, both lists, the decoder, the result stream and the register file. ``pix_ready`` and ``res_valid`` are low throughout. A result record in progress is cut without ``res_last``. A register access in progress waits without ``reg_ack`` and is carried out once ``rst_n`` has been released, so a write takes effect after the reset and a read returns the value after it
+``rst_reg_n`` alone  the port front end returns to idle and ``reg_ack`` falls. The register file keeps its contents and decoding goes on. A write that the ``clk`` side has already taken stays written. Otherwise it has no effect, and a write never takes effect in part. A read cut by the reset returns nothing
+minimum length     each reset is held low for at least 200 ns (10 cycles of ``clk_reg``, 23 of ``clk``) with both clocks running. That covers both reset synchronizers, the cross-domain level synchronizers and a whole handshake round trip
+=================  ==================================================================================
+
+No port takes a transfer while the logic behind it is in reset: ``pix_ready``, ``res_valid`` and ``reg_ack`` are low until it has been released. In ``scan_mode`` the reset synchronizers pass the reset ports straight through.
+
+Scan
+----
+
+Eight chains are stitched after placement, ordered by placement: chains 0 to 6 on ``clk`` and chain 7 on ``clk_reg``. No chain mixes the domains or ends on a synchronizer's first stage. Spare flops sit in the chains.
+
+Floorplan
+---------
+
+The core is about 2,100 by 1,400 um (1.5:1). It holds 0.85 mm2 of SRAM and an estimated 0.72 mm2 of standard cells, scan, tree, repair and spares included, at 53% utilization. The outline is fixed at RTL freeze from the measured cell area.
+
+=========================  ===========  ===============================================================
+macros                     orientation  place
+=========================  ===========  ===============================================================
+``line0`` to ``line3``     MX, R0, MX, R0 from the bottom  a stack against the west edge, centred vertically. ``line0`` and ``line1`` face a 90 um channel, ``line1`` and ``line2`` stand back to back 10 um apart, ``line2`` and ``line3`` face the second channel
+``dots0``                  MX           south-west corner, pins facing north
+``dots1``                  R0           north-west corner, pins facing south
+``hist0``                  MX           south edge, east of the detector, pins facing north
+``hist1``                  R0           north edge above ``hist0``, pins facing south
+=========================  ===========  ===============================================================
+
+The detector lies east of the line-buffer stack. The vote array fills the band between the two histogram banks, with each bank's read-modify-write stage along its pin row. Peak search, transform, sampler, result stage and registers fill the east strip. Pixel pins sit on the west edge where a channel meets it, result pins on the east edge, register pins at the east end of the north edge, and clock, reset and scan pins on the south edge.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
+
+Sizes and margins
+-----------------
+
+The SRAMs' clock-to-output at the slow corner is 5.3 ns (line), 6.5 ns (dot list) and 6.6 ns (histogram). With the 8.51 ns period, 5% late derate on the macro, 0.26 ns of uncertainty and the register's setup, less than 1 ns is left, so every SRAM output goes straight into a register at its pins and the SRAM clocks lead the register tree by 0.9 to 1.2 ns. SRAM inputs need up to 1.03 ns of hold at the slow corner, which that lead mostly covers.
+
+The pixel inputs arrive 5.53 ns after the clock, which leaves 8.51 - 5.53 - 0.26 = 2.72 ns for the pin, the input buffer and the register's setup. The ready register drives its pin alone for the same reason. The result stream has 3.83 ns each way and is registered at both ends.

@@ -1,0 +1,88 @@
+# Cumberland-DCR limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# main clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.26]
+
+# register port clock
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.26]
+
+# scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# pixel stream
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 5.53]
+output_ns = [0.0, 5.53]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+# result stream
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 3.83]
+output_ns = [0.0, 3.83]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# register port
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# test ports
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# decode time of a full dot list
+[[goal]]
+figure = "bench_decode_cycles"
+max = 7999
