@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the change made (or the reason for none) and the bench run (``+test=NAME`` of ``tb/dcr_tb.sv``) or flow run that covers it. Rows R-1 to R-3 come from a second reading of the plan and are entered here because each held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The site map stays in both banks after a decode, so the next frame's first pass counts on top of it (a set bit 15 reads as 32,768 votes). After reset the banks hold unknown data, and a small frame can end before a one-time clear finishes.
+     - high
+     - Both banks are cleared at the start of every pass and before the site map is written.
+     - ``workload`` and ``codes`` (consecutive frames compared with the model), ``smallest`` (a tiny frame right after reset), gate-level runs from random starts
+   * - DR-2
+     - A bypass keyed on the bin while the write port writes whole words: two votes to the two halves of one word one to three cycles apart erase one of them, and at a gap of three the suppressed read copies an unrelated word.
+     - high
+     - Compare and bypass on the 9-bit word address and the whole word, increment the addressed half. Peak bins and counts are readable in registers.
+     - ``hist`` (alternating spacings that vote into both halves of one word at gaps of 1 to 4 cycles, peak counts against the model)
+   * - DR-3
+     - Line-buffer output registers loaded in every cycle pair old rows of column ``k + 1`` with the new row of column ``k`` after a gap in ``pix_valid``, so dots are missed or invented at every gap.
+     - medium
+     - The SRAM output registers load only on accepted beats, through a clock gate per macro.
+     - ``stalls`` (gaps and back-pressure at every beat position of a line, records against the model)
+   * - DR-4
+     - A list handed over at ``pix_eof`` is incomplete: the last tested line's dots reach the FIFO tens of cycles later, and a list flip at ``pix_eof`` sends them to the next frame.
+     - medium
+     - An end-of-frame marker follows the last beat through the lanes and the FIFO, entries carry their list, and the list is handed over when the marker is written.
+     - ``dense`` (a dense last row), ``smallest`` (back-to-back tiny frames)
+   * - DR-5
+     - A one-time clear overlaps the first decode: a five-line frame ends about ten cycles after reset, and a frame cut by reset ends at once.
+     - low
+     - Resolved by DR-1. Beats before the first ``pix_sof`` after reset are discarded.
+     - ``smallest``, ``resets`` (reset in mid-frame, then a new frame)
+   * - DR-6
+     - With a plain ``count + 1``, synthesis merges compare, bypass and increment into one cone, and adding 2 for a strong pair needs about 31 spare gates a bank inside the one-cycle loop.
+     - high
+     - The increment is the count plus a 2-bit operand in a kept module, tied to 1 by kept tie cells in revision A. The strong-pair bit reaches the increment stage as a kept net.
+     - revision B script and its gate count (later work). Revision A provisions: synthesis report of the kept module and nets
+   * - DR-7
+     - An asynchronously asserted copy of one domain's reset in the other drops a write enable inside the setup window and tears a 32-bit register, and ``rst_n`` can drop ``reg_ack`` inside the host's window.
+     - medium
+     - Each reset reaches the other domain as a synchronized level and never drives a reset pin there. Register-file strobes come from flops that only ``rst_n`` clears. The specification states what an access cut by either reset does.
+     - ``resets`` (each reset in every cycle of a write and of a read, contents checked, first access after each reset)
+   * - DR-8
+     - With four dots a beat and about eleven beats in flight after ``pix_ready`` falls, the ready threshold exceeds the 32-entry FIFO, and the unit's budget left out the FIFO's flops.
+     - medium
+     - The minimum test breaks ties by position (at most two dots a beat), and the specification states the threshold of 16 entries against 15 beats in flight. The dot list unit was recounted.
+     - ``dense`` (dense rows with back-pressure, no dot lost), first synthesis count per unit
+   * - DR-9
+     - The cell ceiling of 62,000 is twice the stated size, so the size check passes 93,000 cells.
+     - low
+     - Not changed. Synthesis settings alone move the count by half, so the size is held by the first synthesis count and ``VOTE_DEPTH``.
+     - first synthesis count in ``runs/`` and the README
+   * - DR-10
+     - From a south-middle root the farthest sinks are 2.4 mm away, and a tree with fanout 8 gives about 2.5 ns of insertion and 300 ps of skew, against targets of 1.5 ns and 250 ps.
+     - medium
+     - Targets of 2.5 ns insertion and 300 ps register-tree skew at the slow corner, trunk on Metal5 with large buffers. The SRAM lead is set from the measured register latency.
+     - first clock-tree run and the project's skew and insertion script (later work)
+   * - DR-11
+     - SRAM data and bit-mask pins need 1.03 ns of hold at the slow corner (0.91 ns on the dot lists), so with a 0.5 ns SRAM lead about 250 pins miss hold.
+     - low
+     - The plan states 1.03 ns, an SRAM clock lead of 0.9 to 1.2 ns and delay cells for the rest.
+     - hold at the slow and fast corners after the first clock tree (later work)
+   * - R-1
+     - Dot positions have two fraction bits, so peak bins give lattice vectors only to a quarter pixel. With true vectors (6.11, -0.11) and (0.11, 6.11), site (15, 15) maps to (15.55, 15.0) and rounds to (16, 15), and the code is read wrongly although every dot was found.
+     - high
+     - Each vector is the count-weighted mean of the peak bin and its eight neighbours, and passes 2 and 3 bin every quarter-pixel displacement near the last vector in a bin of its own. The vectors carry four more fraction bits (1/64 pixel) into the inverse.
+     - ``codes`` with case ``quarter`` (that code, decoded and compared with the model)
+   * - R-2
+     - With request and acknowledge toggles, a reset of one domain alone flips a toggle that the other domain then takes as a new request, and writes a register with stale data. A short ``rst_n`` pulse restarts the ``clk`` side before the cleared toggle returns.
+     - medium
+     - Four-phase request and acknowledge levels that idle at 0, holding registers without reset, and minimum reset lengths that cover a whole handshake round trip.
+     - ``resets`` (each reset alone with the port idle, after odd and even numbers of accesses: no register changes)
+   * - R-3
+     - With the bank picked by an address bit, an upright code at 10 px pitch with a range that admits 20 px gives each dot's two vote cycles to (10, 0) and (20, 0), so (0, 10) gets no vote, the two strongest bins are parallel and a perfect code is not read.
+     - high
+     - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote and the two vectors are never parallel.
+     - ``codes`` with case ``rowvote`` (that code, decoded and compared with the model)

@@ -1,0 +1,785 @@
+#!/usr/bin/env python3
+# Cumberland-DCR test case generator
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+import dcr_model as model  # noqa: E402
+
+COMMAND = "python3 tests/gen_cases.py"
+FLAG_STREAMED = 1
+
+HIGH = {"background": 200, "depth": (150, 170), "noise": 3.0, "sigma": 0.8}
+LOW = {"background": 150, "depth": (52, 58), "noise": 2.0, "sigma": 0.8}
+DIM = {"background": 110, "depth": (50, 56), "noise": 1.5, "sigma": 0.8}
+
+
+def vote_range(low, high):
+    return low | (high << 16)
+
+
+def detect_word(contrast, strong):
+    return contrast | (strong << 8)
+
+
+# Frames
+
+class Frame:
+    def __init__(self, beats, lines, spots, look=HIGH, seed=0):
+        self.beats = beats
+        self.lines = lines
+        self.spots = spots
+        self.look = look
+        self.seed = seed
+        self.code = None
+        self.orientation = None
+        self.lead_beats = 0
+        self.extra_sof = None
+        self.eol_on_eof = True
+        self.note = ""
+        self.sites = None
+        self.pixels = None
+
+    def draw(self):
+        rng = random.Random(self.seed)
+        width = 4 * self.beats
+        background = self.look["background"]
+        field = [[float(background)] * width for _ in range(self.lines)]
+        for blob in self.spots:
+            cx, cy, depth, sigma = blob[:4]
+            reach = int(4 * sigma) + 1
+            for y in range(max(0, int(cy) - reach), min(self.lines, int(cy) + reach + 1)):
+                row = field[y]
+                for x in range(max(0, int(cx) - reach), min(width, int(cx) + reach + 1)):
+                    row[x] -= depth * math.exp(-((x - cx) ** 2 + (y - cy) ** 2) / (2 * sigma * sigma))
+        noise = self.look["noise"]
+        pixels = []
+        for row in field:
+            if noise:
+                pixels.append([min(255, max(0, int(round(v + rng.gauss(0.0, noise))))) for v in row])
+            else:
+                pixels.append([min(255, max(0, int(round(v)))) for v in row])
+        self.pixels = pixels
+        return pixels
+
+
+def spot(rng, x, y, look, expected=True):
+    low, high = look["depth"]
+    return (x, y, rng.uniform(low, high), look.get("sigma", 1.0), expected)
+
+
+def code_frame(seed, size, pitch, angle, o, look, margin=6.0, fill=0.5, vectors=None):
+    rng = random.Random(seed)
+
+    # draw a payload whose box spans the whole code
+    while True:
+        bits = [1 if rng.random() < fill else 0 for _ in range((size - 1) ** 2)]
+        code = model.make_code(size, bits)
+        edges = [code[0], code[size - 1], [row[0] for row in code], [row[size - 1] for row in code]]
+        if all(any(edge) for edge in edges):
+            break
+    grid = model.orient(code, o)
+
+    # place the sites
+    turn = math.radians(angle)
+    a = (pitch * math.cos(turn), pitch * math.sin(turn))
+    b = (-pitch * math.sin(turn), pitch * math.cos(turn))
+    if vectors:
+        a, b = vectors
+    sites = []
+    for r in range(size):
+        for c in range(size):
+            if grid[r][c]:
+                sites.append((c * a[0] + r * b[0], c * a[1] + r * b[1]))
+    corners = [(c * a[0] + r * b[0], c * a[1] + r * b[1]) for r in (0, size - 1) for c in (0, size - 1)]
+    left = min(p[0] for p in corners)
+    top = min(p[1] for p in corners)
+    right = max(p[0] for p in corners)
+    bottom = max(p[1] for p in corners)
+    shift_x = margin - left + rng.random()
+    shift_y = margin - top + rng.random()
+    beats = max(2, int(math.ceil((right - left + 2 * margin + 1) / 4.0)))
+    lines = max(5, int(math.ceil(bottom - top + 2 * margin + 1)))
+    spots = [spot(rng, x + shift_x, y + shift_y, look) for x, y in sites]
+
+    frame = Frame(beats, lines, spots, look, seed)
+    frame.code = code
+    frame.orientation = o
+    frame.note = "N %d pitch %.2f angle %+.1f o %d" % (size, pitch, angle, o)
+    frame.sites = (a, b, shift_x, shift_y)
+    return frame
+
+
+# Checks while generating
+
+def match_spots(frame, found):
+    hits = [0] * len(frame.spots)
+    extra = 0
+    for dot in found:
+        x = dot["xc"] + dot["qx"] / 4.0
+        y = dot["yc"] + dot["qy"] / 4.0
+        best = None
+        for k, s in enumerate(frame.spots):
+            distance = math.hypot(s[0] - x, s[1] - y)
+            if distance < 1.25 and (best is None or distance < best[0]):
+                best = (distance, k)
+        if best is None:
+            extra += 1
+        else:
+            hits[best[1]] += 1
+    missing = sum(1 for k, s in enumerate(frame.spots) if s[4] and hits[k] == 0)
+    twice = sum(1 for h in hits if h > 1)
+    unwanted = sum(1 for k, s in enumerate(frame.spots) if not s[4] and hits[k])
+    return missing, twice, extra, unwanted
+
+
+def boundary_cases(dots, result):
+    found = []
+    flat = sum(1 for dot in dots["found"][:model.LIST_DOTS] if dot["den"] == 0)
+    if flat:
+        found.append("%d dots with no darkness for the offset" % flat)
+    if result.get("matrix"):
+        x0, y0, _ = result["points"][0]
+        edge = 0
+        for x, y, _ in result["points"]:
+            for remainder in model.site_remainders(result["matrix"], x - x0, y - y0):
+                if abs(remainder) == 1 << 18:
+                    edge += 1
+        if edge:
+            found.append("%d site remainders on the lattice limit" % edge)
+    return found
+
+
+class Case:
+    def __init__(self, name, settings, flags=0):
+        self.name = name
+        self.settings = settings
+        self.flags = flags
+        self.frames = []
+        self.must_decode = False
+        self.report = None
+        self.purpose = ""
+
+
+def register_block(result):
+    words = result["words"]
+    block = [len(words)] + words + [0] * (9 - len(words))
+    block += [result["registers"][name] for name in model.REPORTED]
+    return block
+
+
+def beats_of(frame):
+    width = frame.beats
+    beats = []
+    for k in range(frame.lead_beats):
+        beats.append((0, k & 1, 0, 0x5a5a5a5a))
+    pixels = frame.pixels
+    for y in range(frame.lines):
+        row = pixels[y]
+        for k in range(width):
+            data = row[4 * k] | (row[4 * k + 1] << 8) | (row[4 * k + 2] << 16) | (row[4 * k + 3] << 24)
+            sof = 1 if (y == 0 and k == 0) else 0
+            if frame.extra_sof == (y, k):
+                sof = 1
+            last = y == frame.lines - 1 and k == width - 1
+            eol = 1 if k == width - 1 and (frame.eol_on_eof or not last) else 0
+            eof = 1 if last else 0
+            beats.append((eof, eol, sof, data))
+    return beats
+
+
+def build_case(case, folder, verbose=True):
+    os.makedirs(folder, exist_ok=True)
+    settings = case.settings
+    beats = []
+    expect_a = []
+    expect_b = []
+    dot_blocks = []
+    summary = []
+    warnings = 0
+
+    for index, frame in enumerate(case.frames):
+        if frame.pixels is None:
+            frame.draw()
+        dots = model.detect(frame.pixels, settings)
+
+        # compare found dots with the drawn ones
+        missing, twice, extra, unwanted = match_spots(frame, dots["found"])
+        problems = missing + twice + extra + unwanted
+        warnings += problems
+        if problems:
+            print("  WARNING %s frame %d: %d missing, %d found twice, %d extra, %d found outside the tested area"
+                  % (case.name, index, missing, twice, extra, unwanted))
+
+        result_a = model.decode(dots, settings, "A", sequence=index, list_number=index & 1)
+        result_b = model.decode(dots, settings, "B", sequence=index, list_number=index & 1)
+
+        # keep clear of rules that the specification leaves open
+        edges = boundary_cases(dots, result_a) + boundary_cases(dots, result_b)
+        if edges:
+            raise SystemExit("%s frame %d: %s" % (case.name, index, ", ".join(edges)))
+        expect_a += register_block(result_a)
+        expect_b += register_block(result_b)
+        dot_blocks.append([(dots["count"] & 0x3FF) | ((1 if dots["list_full"] else 0) << 16)]
+                          + dots["records"] + [0] * (512 - dots["count"]))
+        beats += beats_of(frame)
+
+        # confirm that a drawn code reads back
+        if frame.code is not None and case.must_decode:
+            good = (result_a["status"] == model.STATUS_DECODED
+                    and result_a["orientation"] == frame.orientation
+                    and result_a["code"] == frame.code)
+            if not good:
+                raise SystemExit("%s frame %d (%s) does not decode: status %d"
+                                 % (case.name, index, frame.note, result_a["status"]))
+
+        status = result_a["status"]
+        line = "  %s frame %d: %d x %d beats, %d dots%s, status %d" % (
+            case.name, index, frame.beats, frame.lines, dots["count"],
+            " full" if dots["list_full"] else "", status)
+        if "vector" in result_a["passes"][-1]:
+            vector = result_a["passes"][-1]["vector"]
+            line += ", a (%.3f, %.3f) b (%.3f, %.3f) px" % tuple(v / 64.0 for v in
+                                                             (vector[0], vector[1], vector[2], vector[3]))
+        if result_b["status"] != status:
+            line += ", revision B status %d" % result_b["status"]
+        if frame.note:
+            line += ", " + frame.note
+        if case.report:
+            line += ", " + case.report(frame, result_a)
+        if verbose:
+            print(line)
+        summary.append((index, frame.beats, frame.lines, dots["count"], dots["list_full"], status,
+                        result_b["status"]))
+
+    header = "// generated by %s, case %s\n" % (COMMAND, case.name)
+    config = [
+        settings["CONTROL"], settings["DETECT"], settings["VOTE_RANGE"], settings["CODE_SIZE"],
+        len(case.frames), len(beats), case.flags, 0,
+    ]
+    write_words(os.path.join(folder, "config.hex"), header, config)
+    with open(os.path.join(folder, "pixels.hex"), "w") as out:
+        out.write(header)
+        for eof, eol, sof, data in beats:
+            out.write("%09x\n" % ((eof << 34) | (eol << 33) | (sof << 32) | data))
+    write_words(os.path.join(folder, "expect.hex"), header, expect_a)
+    write_words(os.path.join(folder, "expect_revb.hex"), header, expect_b)
+    write_words(os.path.join(folder, "dots.hex"), header, [w for block in dot_blocks for w in block])
+    return summary, len(beats), warnings
+
+
+def write_words(path, header, words):
+    with open(path, "w") as out:
+        out.write(header)
+        for word in words:
+            out.write("%08x\n" % (word & 0xFFFFFFFF))
+
+
+# Cases
+
+def case_codes(name, size, pitches, angles, looks, vote_low, vote_high, seed):
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(vote_low, vote_high), "CODE_SIZE": size}
+    case = Case(name, settings)
+    case.must_decode = True
+    case.purpose = "one code a frame, pitch %s px, all eight orientations" % "/".join("%g" % p for p in sorted(set(pitches)))
+    for o in range(8):
+        frame = code_frame(seed + o, size, pitches[o % len(pitches)], angles[o % len(angles)], o,
+                           looks[o % len(looks)])
+        case.frames.append(frame)
+    return case
+
+
+def case_smallest():
+    settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(8, 16), "CODE_SIZE": 4}
+    case = Case("smallest", settings, FLAG_STREAMED)
+    case.purpose = "2 x 5 beat frame right after reset, then tiny frames back to back"
+    look = {"background": 200, "depth": (150, 150), "noise": 1.0}
+    rng = random.Random(500)
+
+    # one dot in the only tested line
+    case.frames.append(Frame(2, 5, [spot(rng, 3.0, 2.0, look)], look, 501))
+
+    # two dots three pixels apart, a bank 0 vote only
+    case.frames.append(Frame(2, 5, [spot(rng, 2.0, 2.0, look), spot(rng, 5.0, 2.0, look)], look, 502))
+
+    # nothing
+    case.frames.append(Frame(2, 5, [], look, 503))
+
+    # square of four dots at a pitch of three pixels
+    square = [spot(rng, x, y, look) for y in (2.0, 5.0) for x in (2.0, 5.0)]
+    case.frames.append(Frame(2, 8, square, look, 504))
+
+    # last centre of a line and a dot outside the tested columns
+    case.frames.append(Frame(3, 5, [spot(rng, 9.0, 2.0, look), spot(rng, 1.0, 2.0, look, False)], look, 505))
+
+    # eof without eol
+    frame = Frame(2, 6, [spot(rng, 4.0, 3.0, look)], look, 506)
+    frame.eol_on_eof = False
+    case.frames.append(frame)
+    return case
+
+
+def case_empty():
+    settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(24, 72), "CODE_SIZE": 16}
+    case = Case("empty", settings)
+    case.purpose = "frames without dots: flat, noisy, faint, bright and edge dots"
+    rng = random.Random(600)
+
+    # flat and noisy backgrounds
+    case.frames.append(Frame(8, 8, [], {"background": 180, "depth": (0, 0), "noise": 0.0}, 601))
+    case.frames.append(Frame(24, 24, [], {"background": 128, "depth": (0, 0), "noise": 3.0}, 602))
+
+    # faint dots below the contrast threshold
+    faint = {"background": 160, "depth": (25, 28), "noise": 1.0}
+    spots = [spot(rng, 8.0 + 9 * c + rng.random(), 8.0 + 9 * r + rng.random(), faint, False)
+             for r in range(3) for c in range(8)]
+    case.frames.append(Frame(20, 32, spots, faint, 603))
+
+    # bright dots, never minima
+    bright = {"background": 60, "depth": (-150, -150), "noise": 2.0}
+    spots = [(8.0 + 8 * c, 10.0 + 8 * r, -150, 1.0, False) for r in range(2) for c in range(6)]
+    case.frames.append(Frame(16, 28, spots, bright, 604))
+
+    # dark dots only where windows would leave the frame
+    edge = {"background": 200, "depth": (150, 150), "noise": 1.0}
+    spots = [(1.0, 1.0, 150, 1.0, False), (14.0, 0.0, 150, 1.0, False), (30.0, 6.0, 150, 1.0, False),
+             (0.0, 9.0, 150, 1.0, False), (20.0, 13.0, 150, 1.0, False)]
+    frame = Frame(8, 14, spots, edge, 605)
+    frame.eol_on_eof = False
+    case.frames.append(frame)
+    return case
+
+
+def case_hist():
+    settings = {"CONTROL": 1, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(36, 72), "CODE_SIZE": 16}
+    case = Case("hist", settings)
+    case.purpose = "votes to both halves of one histogram word at gaps of 1 to 4 dots"
+    look = {"background": 200, "depth": (150, 150), "noise": 1.5}
+
+    # Each spacing in pixels becomes the pass 1 bin of its vote, so spacings 2k and 2k+1 hit both
+    # halves of one histogram word. Sequences put 0 to 3 other votes between the two halves. Rows
+    # stay under 32 dots so that every dot also sees the one above it.
+    for index, even in enumerate((10, 12, 14, 16)):
+        odd = even + 1
+        others = [s for s in (10, 12, 14, 16) if s != even]
+        pattern = [even, odd]
+        for gap in range(1, 4):
+            pattern += [even] + others[:gap] + [odd]
+            pattern += [odd] + others[:gap] + [even]
+        pattern += [even, odd]
+        rng = random.Random(700 + index)
+        xs = [6.0]
+        for step in pattern:
+            xs.append(xs[-1] + step)
+        rows = 4
+        spots = [spot(rng, x, 6.0 + 12 * r, look) for r in range(rows) for x in xs]
+        beats = int(math.ceil((xs[-1] + 7) / 4.0))
+        frame = Frame(beats, 6 + 12 * (rows - 1) + 7, spots, look, 710 + index)
+        frame.note = "bins %d and %d of one word" % (even, odd)
+        case.frames.append(frame)
+    case.report = half_word_gaps
+    return case
+
+
+def half_word_gaps(frame, result):
+    gaps = {}
+    last = {}
+    for n, bin_index in result["passes"][0]["events"][0]:
+        word = bin_index >> 1
+        if word in last and last[word][1] != bin_index:
+            gap = n - last[word][0]
+            gaps[gap] = gaps.get(gap, 0) + 1
+        last[word] = (n, bin_index)
+    return "half-word vote gaps " + " ".join("%d:%d" % item for item in sorted(gaps.items()))
+
+
+def case_workload():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(18, 34), "CODE_SIZE": 16}
+    case = Case("workload", settings, FLAG_STREAMED)
+    case.purpose = "full 512-dot lists, three passes, streamed, for decode_cycles"
+    case.must_decode = True
+    for index, (extra, o, angle) in enumerate(((0, 0, 0.0), (30, 5, 1.5), (0, 3, -1.0), (12, 6, 0.5))):
+        frame = code_frame(800 + index, 16, 6.0, angle, o, HIGH)
+        a, b, shift_x, shift_y = frame.sites
+        rng = random.Random(810 + index)
+
+        # fill the list with an off-lattice field below the code
+        count = len(frame.spots)
+        wanted = 512 - count + extra
+        clutter = []
+        r = 0
+        while len(clutter) < wanted:
+            for c in range(16):
+                if len(clutter) < wanted:
+                    i = c + 0.5
+                    j = 18.5 + r
+                    clutter.append(spot(rng, shift_x + i * a[0] + j * b[0], shift_y + i * a[1] + j * b[1], HIGH))
+            r += 1
+        frame.spots += clutter
+        bottom = max(s[1] for s in frame.spots)
+        frame.lines = int(math.ceil(bottom + 7))
+        right = max(s[0] for s in frame.spots)
+        frame.beats = max(frame.beats, int(math.ceil((right + 7) / 4.0)))
+        frame.note += ", %d code dots, %d off-lattice" % (count, len(clutter))
+        case.frames.append(frame)
+    return case
+
+
+def move(frame, dx, dy, beats=None, lines=None):
+    frame.spots = [(x + dx, y + dy) + tuple(rest) for x, y, *rest in frame.spots]
+    if beats:
+        frame.beats = beats
+    if lines:
+        frame.lines = lines
+    return frame
+
+
+def lattice_frame(seed, columns, rows, pitch, count, look=HIGH):
+    rng = random.Random(seed)
+    spots = []
+    for r in range(rows + 1):
+        for c in range(columns):
+            if len(spots) < count:
+                spots.append(spot(rng, 6.0 + pitch * c + rng.random() * 0.5, 6.0 + pitch * r + rng.random() * 0.5, look))
+    right = max(s[0] for s in spots)
+    bottom = max(s[1] for s in spots)
+    frame = Frame(int(math.ceil((right + 7) / 4.0)), int(math.ceil(bottom + 7)), spots, look, seed)
+    frame.note = "%d x %d lattice, %d dots drawn" % (columns, rows, count)
+    return frame
+
+
+def case_wide():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(18, 40), "CODE_SIZE": 5}
+    case = Case("wide", settings)
+    case.must_decode = True
+    case.purpose = "lines of 1,024 pixels with a 5 x 5 code at the right end, middle and left end"
+
+    # last column of the code on the last tested centre
+    frame = code_frame(900, 5, 6.0, 0.0, 2, HIGH)
+    right = max(s[0] for s in frame.spots)
+    case.frames.append(move(frame, 1021.0 - math.floor(right) - (right - math.floor(right)), 0.0, beats=256))
+
+    frame = code_frame(901, 5, 7.0, 10.0, 7, LOW)
+    case.frames.append(move(frame, 480.0, 0.0, beats=256))
+
+    frame = code_frame(902, 5, 6.5, -6.0, 4, DIM)
+    case.frames.append(move(frame, -2.0, 0.0, beats=256))
+    return case
+
+
+def case_full():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(18, 34), "CODE_SIZE": 16}
+    case = Case("full", settings)
+    case.purpose = "lattices of 511, 512, 513 and 600 dots against the 512-dot list"
+    case.frames.append(lattice_frame(1000, 32, 16, 6.0, 511))
+    case.frames.append(lattice_frame(1001, 32, 16, 6.0, 512))
+    case.frames.append(lattice_frame(1002, 32, 16, 6.0, 513))
+    case.frames.append(lattice_frame(1003, 30, 20, 6.0, 600, LOW))
+    return case
+
+
+def case_dense():
+    settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(24, 72), "CODE_SIZE": 16}
+    case = Case("dense", settings)
+    case.purpose = "rows of dots 3 px apart, two dots a beat, last tested line dense"
+    look = {"background": 200, "depth": (150, 160), "noise": 2.0, "sigma": 0.8}
+
+    # Dots at x = 3k give beats with dots at pixels 0 and 3 every third beat, 4/3 dots a beat in all,
+    # which is more than the list takes, so the FIFO fills within a line.
+    for index, (beats, rows) in enumerate(((64, 6), (256, 2), (64, 7))):
+        rng = random.Random(1100 + index)
+        spots = []
+        for r in range(rows):
+            y = 4.0 + 6 * r
+            for x in range(3, 4 * beats - 2, 3):
+                spots.append(spot(rng, float(x), y, look))
+        frame = Frame(beats, 4 + 6 * (rows - 1) + 3, spots, look, 1110 + index)
+        frame.note = "%d rows of %d dots" % (rows, len(range(3, 4 * beats - 2, 3)))
+        case.frames.append(frame)
+    return case
+
+
+def quarter_vectors(frame, result):
+    vector = result["passes"][-1].get("vector")
+    if vector is None or result["status"] != model.STATUS_DECODED:
+        return "no vectors"
+    rounded = [16 * ((v + 8) >> 4) for v in vector]
+    matrix, _ = model.lattice_inverse(rounded[0], rounded[1], rounded[2], rounded[3])
+    sites, box = model.transform(result["points"], matrix)
+    spans = (box[1] - box[0] + 1, box[3] - box[2] + 1)
+    on_lattice = len(sites)
+    if spans == (16, 16):
+        raise SystemExit("quarter-pixel vectors still decode %s" % frame.note)
+    return "quarter-pixel vectors give a %d x %d box from %d sites" % (spans[0], spans[1], on_lattice)
+
+
+def case_quarter():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(18, 36), "CODE_SIZE": 16}
+    case = Case("quarter", settings)
+    case.must_decode = True
+    case.purpose = "a = (6.11, -0.11), b = (0.11, 6.11) px, wrong with quarter-pixel vectors"
+    pitch = math.hypot(6.11, 0.11)
+    angle = math.degrees(math.atan2(-0.11, 6.11))
+    for index, (o, look) in enumerate(((0, HIGH), (6, LOW), (3, HIGH))):
+        frame = code_frame(1200 + index, 16, pitch, angle, o, look, fill=0.6)
+        frame.note = "N 16 a (6.11, -0.11) b (0.11, 6.11) o %d" % o
+        case.frames.append(frame)
+    case.report = quarter_vectors
+    return case
+
+
+def case_rowvote():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(30, 84), "CODE_SIZE": 16}
+    case = Case("rowvote", settings)
+    case.must_decode = True
+    case.purpose = "upright 16 x 16 code at 10 px with 20 px displacements in range"
+    case.report = row_bins
+    for index, (o, look) in enumerate(((0, HIGH), (5, LOW))):
+        case.frames.append(code_frame(1300 + index, 16, 10.0, 0.0, o, look, fill=0.7))
+    return case
+
+
+def row_bins(frame, result):
+    bank = result["passes"][0]["banks"][0]
+    return "pass 1 row votes %d at 10 px, %d at 20 px" % (bank[16 * 32 + 10], bank[16 * 32 + 20])
+
+
+def case_tall():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(18, 40), "CODE_SIZE": 4}
+    case = Case("tall", settings)
+    case.must_decode = True
+    case.purpose = "1,030 lines, code on the last tested line, dots below it not tested"
+
+    # bottom code row on line 1021, the last tested centre line
+    frame = code_frame(1400, 4, 6.0, 0.0, 1, HIGH)
+    bottom = max(s[1] for s in frame.spots)
+    move(frame, 8.0, 1021.0 - bottom, beats=12, lines=1030)
+    rng = random.Random(1401)
+    for x, y in ((36.0, 1022.0), (42.0, 1023.0), (30.0, 1026.0), (40.0, 1028.0)):
+        frame.spots.append(spot(rng, x, y, HIGH, expected=False))
+    case.frames.append(frame)
+    return case
+
+
+def case_framing():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(26, 55), "CODE_SIZE": 4}
+    case = Case("framing", settings)
+    case.must_decode = True
+    case.purpose = "beats outside frames, a sof inside a frame, eof without eol"
+
+    frame = code_frame(1500, 4, 8.0, 0.0, 0, HIGH)
+    frame.lead_beats = 5
+    case.frames.append(frame)
+
+    frame = code_frame(1501, 4, 9.0, 7.0, 3, LOW)
+    frame.extra_sof = (3, 1)
+    case.frames.append(frame)
+
+    frame = code_frame(1502, 4, 8.5, -5.0, 6, HIGH)
+    frame.lead_beats = 2
+    frame.eol_on_eof = False
+    case.frames.append(frame)
+    return case
+
+
+def case_limits():
+    settings = {"CONTROL": 0, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(26, 44), "CODE_SIZE": 31}
+    case = Case("limits", settings)
+    case.purpose = "CONTROL 0 runs one pass and CODE_SIZE 31 acts as 16"
+
+    # Pass 1 places its vectors at bin centres, 3/8 px past a whole pixel, so this sheared lattice
+    # decodes in one pass and the upright one does not.
+    frame = code_frame(1600, 16, 8.0, 0.0, 1, HIGH, vectors=((8.375, 0.375), (0.375, 8.375)))
+    frame.note = "N 16 a (8.375, 0.375) b (0.375, 8.375) o 1"
+    case.frames.append(frame)
+    case.frames.append(code_frame(1601, 16, 8.0, 0.0, 4, HIGH))
+    return case
+
+
+def all_cases():
+    return [
+        case_codes("codes_n16", 16, (6.0, 7.0, 6.5), (0.0, 12.0, -8.0, 0.0, 15.0, -15.0, 5.0, -11.0),
+                   (HIGH, LOW), 18, 40, 100),
+        case_codes("codes_n10", 10, (8.0, 9.0, 10.0, 8.5, 9.5), (0.0, -13.0, 9.0, 15.0, -4.0, 0.0, -15.0, 11.0),
+                   (LOW, HIGH, DIM), 26, 55, 200),
+        case_codes("codes_n12", 12, (11.0, 12.0, 11.5), (14.0, 0.0, -10.0, 6.0, -15.0, 0.0, 3.0, -7.0),
+                   (HIGH, DIM, LOW), 38, 70, 300),
+        case_codes("codes_n4", 4, (10.0, 12.0, 11.0), (0.0, 15.0, -12.0, 5.0, 0.0, -6.0, 10.0, -15.0),
+                   (HIGH, LOW), 30, 70, 400),
+        case_codes("codes_n7", 7, (6.5, 7.0, 6.0), (-14.0, 0.0, 8.0, 13.0, -3.0, 0.0, 15.0, -9.0),
+                   (DIM, HIGH, LOW), 18, 40, 500),
+        case_smallest(),
+        case_empty(),
+        case_hist(),
+        case_workload(),
+        case_wide(),
+        case_full(),
+        case_dense(),
+        case_quarter(),
+        case_rowvote(),
+        case_tall(),
+        case_framing(),
+        case_limits(),
+    ]
+
+
+# Main
+
+def generate(target, names=None):
+    total = 0
+    rows = []
+    os.makedirs(target, exist_ok=True)
+    for case in all_cases():
+        if names and case.name not in names:
+            continue
+        print("case %s" % case.name)
+        summary, beats, warnings = build_case(case, os.path.join(target, case.name))
+        size = sum(os.path.getsize(os.path.join(target, case.name, f))
+                   for f in os.listdir(os.path.join(target, case.name)))
+        total += size
+        statuses = "".join(str(item[5]) for item in summary)
+        statuses_b = "".join(str(item[6]) for item in summary)
+        print("case %s: %d frames, %d beats, statuses %s (revision B %s), %d warnings, %d bytes"
+              % (case.name, len(summary), beats, statuses, statuses_b, warnings, size))
+        rows.append((case.name, summary, beats, warnings, case.purpose))
+    if not names:
+        write_readme(os.path.join(target, "README.rst"), rows)
+    print("all cases: %d bytes" % total)
+    return rows
+
+
+README_HEAD = """Test cases
+==========
+
+This folder is generated by ``%s``. Change the generator rather than the files, and run it again.
+``%s --check`` regenerates every case into a temporary folder and exits with 1 when any file differs.
+The expected values come from the reference model in ``model/dcr_model.py``.
+
+Files
+-----
+
+Every case has its own folder. Each hex file opens with one ``//`` comment line and then holds one
+word a line, so ``$readmemh`` reads it directly.
+
+=====================  =========================================================================
+file                   contents
+=====================  =========================================================================
+``config.hex``         8 words: ``CONTROL``, ``DETECT``, ``VOTE_RANGE`` and ``CODE_SIZE`` to write,
+                       the number of frames F, the number of beats B in ``pixels.hex``, flags and 0
+``pixels.hex``         B beats of 9 hex digits: bit 34 ``pix_eof``, bit 33 ``pix_eol``, bit 32
+                       ``pix_sof``, bits 31:0 ``pix_data`` with pixel 0 in bits 7:0
+``expect.hex``         F blocks of 20 words for revision A, described below
+``expect_revb.hex``    the same for revision B, where a pair of strong dots votes 2
+``dots.hex``           F blocks of 513 words: count in bits 9:0 and list-full in bit 16, then the
+                       512 dot records of the list, zero padded
+=====================  =========================================================================
+
+Flag bit 0 set means that the frames may be streamed back to back. With it clear, the testbench waits
+for each record and reads the registers before it sends the next frame.
+
+=========  =====================================================================================
+word       contents of an ``expect.hex`` block
+=========  =====================================================================================
+0          number of result words n, 1 to 9
+1 to 9     the result words, header first, zero padded
+10         ``LIST``
+11 to 16   ``PEAK_BIN1``, ``PEAK_COUNT1``, ``PEAK_BIN2``, ``PEAK_COUNT2``, ``PEAK_BIN3``, ``PEAK_COUNT3``
+17 to 19   ``VECTOR_A``, ``VECTOR_B``, ``STRONG_VOTES``
+=========  =====================================================================================
+
+The registers hold the values that a read returns right after the frame's record, before the next
+list reaches the decoder. List numbers and sequence numbers count from 0 in every case, because the
+testbench resets the design before each case. A beat that carries ``pix_eof`` always ends an open
+frame, so every ``pix_eof`` in ``pixels.hex`` is followed by exactly one record.
+
+Cases
+-----
+
+"""
+
+
+def write_readme(path, rows):
+    table = [("case", "frames", "beats", "statuses", "purpose")]
+    for name, summary, beats, _, purpose in rows:
+        statuses = " ".join(str(item[5]) for item in summary)
+        table.append((name, str(len(summary)), str(beats), statuses, purpose))
+    widths = [max(len(row[k]) for row in table) for k in range(5)]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule]
+    for k, row in enumerate(table):
+        lines.append("  ".join(cell.ljust(widths[n]) for n, cell in enumerate(row)).rstrip())
+        if k == 0:
+            lines.append(rule)
+    lines.append(rule)
+    text = README_HEAD % (COMMAND, COMMAND)
+    text += "Status 0 is ``decoded``, 1 ``no lattice``, 2 ``size`` and 3 ``orientation``.\n\n"
+    text += "\n".join(lines) + "\n"
+    with open(path, "w") as out:
+        out.write(text)
+
+
+def compare(fresh, kept):
+    differ = 0
+    for name in sorted(os.listdir(fresh)):
+        if not os.path.isdir(os.path.join(fresh, name)):
+            other = os.path.join(kept, name)
+            if not os.path.exists(other) or not filecmp.cmp(os.path.join(fresh, name), other, shallow=False):
+                print("differs: %s" % name)
+                differ += 1
+            continue
+        for file in sorted(os.listdir(os.path.join(fresh, name))):
+            a = os.path.join(fresh, name, file)
+            b = os.path.join(kept, name, file)
+            if not os.path.exists(b) or not filecmp.cmp(a, b, shallow=False):
+                print("differs: %s/%s" % (name, file))
+                differ += 1
+        if os.path.isdir(os.path.join(kept, name)):
+            for file in sorted(set(os.listdir(os.path.join(kept, name))) - set(os.listdir(os.path.join(fresh, name)))):
+                print("not generated: %s/%s" % (name, file))
+                differ += 1
+    return differ
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    if args.check:
+        scratch = tempfile.mkdtemp(prefix="dcr_cases_")
+        try:
+            generate(scratch, args.cases)
+            differ = compare(scratch, args.out)
+        finally:
+            shutil.rmtree(scratch)
+        print("check %s, %d files differ" % ("PASS" if differ == 0 else "FAIL", differ))
+        sys.exit(1 if differ else 0)
+
+    generate(args.out, args.cases)
+
+
+if __name__ == "__main__":
+    main()
