@@ -6,34 +6,34 @@ This is what you see at the ports and registers of ``dcr_top``. Every rule here 
 Ports
 -----
 
-=========================  =====  =====  ========  ================================================
-port                       dir    width  edge      function
-=========================  =====  =====  ========  ================================================
-``clk``                    in     1      south     main clock, 8.51 ns
-``rst_n``                  in     1      south     ``clk`` domain reset, active low
-``pix_data``               in     32     west      four 8-bit pixels, pixel 0 (leftmost) in bits 7:0
-``pix_valid``              in     1      west      beat valid
-``pix_sof``                in     1      west      first beat of a frame
-``pix_eol``                in     1      west      last beat of a line
-``pix_eof``                in     1      west      last beat of a frame
-``pix_ready``              out    1      west      beat accepted when high with ``pix_valid``. Driven from a register
-``res_data``               out    32     east      header word, then code words
-``res_valid``              out    1      east      word valid. Driven from a register
-``res_last``               out    1      east      last word of a record. Driven from a register
-``res_ready``              in     1      east      word accepted when high with ``res_valid``
-``clk_reg``                in     1      north     register port clock, 20 ns, asynchronous to ``clk``
-``rst_reg_n``              in     1      north     ``clk_reg`` domain reset, active low
-``reg_req``                in     1      north     access request
-``reg_we``                 in     1      north     1 for a write
-``reg_addr``               in     5      north     word address
-``reg_wdata``              in     32     north     write data
-``reg_ack``                out    1      north     access done
-``reg_rdata``              out    32     north     read data, valid while ``reg_ack`` is high
-``scan_en``                in     1      south     scan shift enable, and clock-gate test enable
-``scan_mode``              in     1      south     test mode: reset synchronizers pass the reset ports through
-``scan_in``                in     8      south     chain inputs. Chains 0 to 6 on ``clk``, chain 7 on ``clk_reg``
-``scan_out``               out    8      south     chain outputs
-=========================  =====  =====  ========  ================================================
+=============  ===  =====  =====  ==================================================================
+port           dir  width  edge   function
+=============  ===  =====  =====  ==================================================================
+``clk``        in   1      south  main clock, 8.51 ns
+``rst_n``      in   1      south  ``clk`` domain reset, active low
+``pix_data``   in   32     west   four 8-bit pixels, pixel 0 (leftmost) in bits 7:0
+``pix_valid``  in   1      west   beat valid
+``pix_sof``    in   1      west   first beat of a frame
+``pix_eol``    in   1      west   last beat of a line
+``pix_eof``    in   1      west   last beat of a frame
+``pix_ready``  out  1      west   beat accepted when high with ``pix_valid``. Driven from a register
+``res_data``   out  32     east   header word, then code words
+``res_valid``  out  1      east   word valid. Driven from a register
+``res_last``   out  1      east   last word of a record. Driven from a register
+``res_ready``  in   1      east   word accepted when high with ``res_valid``
+``clk_reg``    in   1      north  register port clock, 20 ns, asynchronous to ``clk``
+``rst_reg_n``  in   1      north  ``clk_reg`` domain reset, active low
+``reg_req``    in   1      north  access request
+``reg_we``     in   1      north  1 for a write
+``reg_addr``   in   5      north  word address
+``reg_wdata``  in   32     north  write data
+``reg_ack``    out  1      north  access done
+``reg_rdata``  out  32     north  read data, valid while ``reg_ack`` is high
+``scan_en``    in   1      south  scan shift enable, and clock-gate test enable
+``scan_mode``  in   1      south  test mode: reset synchronizers pass the reset ports through
+``scan_in``    in   8      south  chain inputs. Chains 0 to 6 on ``clk``, chain 7 on ``clk_reg``
+``scan_out``   out  8      south  chain outputs
+=============  ===  =====  =====  ==================================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held at 0.
 
@@ -42,16 +42,16 @@ Pixel stream
 
 A beat is accepted in each cycle in which ``pix_valid`` and ``pix_ready`` are high. ``pix_valid`` may fall at any beat, and ``pix_ready`` can fall at any beat. The flags are read only on accepted beats. ``pix_eof`` is taken as a line end too.
 
-=====================================  ==================================================================
-case                                   outcome
-=====================================  ==================================================================
-beats before the first ``pix_sof``     accepted and discarded. This holds after each reset and after every frame end
-``pix_sof`` while a frame is open      ignored. The beat is an ordinary beat of the open frame
-frame end while the decoder holds the other list  ``pix_ready`` stays low from the cycle after the ``pix_eof`` beat until that list is free, so the next frame never starts on a list in use
+==================================================  ==========================================================================================================================================
+case                                                outcome
+==================================================  ==========================================================================================================================================
+beats before the first ``pix_sof``                  accepted and discarded. This holds after each reset and after every frame end
+``pix_sof`` while a frame is open                   ignored. The beat is an ordinary beat of the open frame
+frame end while the decoder holds the other list    ``pix_ready`` stays low from the cycle after the ``pix_eof`` beat until that list is free, so the next frame never starts on a list in use
 frame start while the decoder holds the other list  accepted. The frame fills the free list
-more than 512 dots in a frame          the first 512 are kept. The rest are dropped and the list-full flag of that frame is set
-FIFO at 16 entries or more             ``pix_ready`` is low in the next cycle. No dot is lost
-=====================================  ==================================================================
+more than 512 dots in a frame                       the first 512 are kept. The rest are dropped and the list-full flag of that frame is set
+FIFO at 16 entries or more                          ``pix_ready`` is low in the next cycle. No dot is lost
+==================================================  ==========================================================================================================================================
 
 ``pix_ready`` is low while ``rst_n`` is asserted and for at least two cycles after its release.
 
@@ -62,25 +62,25 @@ Each decode sends one record. A word is transferred in each cycle in which ``res
 
 The record is a header word and, when its status is ``decoded``, ``ceil(N*N / 32)`` code words. ``res_last`` marks the last word, which is the header alone for every other status.
 
-===========  ===================================================================================
-bits         header field
-===========  ===================================================================================
-31:29        status
-28:26        orientation ``4 * swap + 2 * flip_r + flip_c``, 0 unless decoded
-25:21        code size ``N`` in use, 4 to 16
-20:11        dot count of the list, 0 to 512
-10           list-full flag of the list
-9:0          list sequence number, counted from 0 after reset, modulo 1,024
-===========  ===================================================================================
+=====  ================================================================
+bits   header field
+=====  ================================================================
+31:29  status
+28:26  orientation ``4 * swap + 2 * flip_r + flip_c``, 0 unless decoded
+25:21  code size ``N`` in use, 4 to 16
+20:11  dot count of the list, 0 to 512
+10     list-full flag of the list
+9:0    list sequence number, counted from 0 after reset, modulo 1,024
+=====  ================================================================
 
-======  ================  ===================================================================
-code    status            cause
-======  ================  ===================================================================
-0       ``decoded``       the code words follow
-1       ``no lattice``    a bank's peak count was 0, or the lattice determinant was not positive
-2       ``size``          the sites found do not span ``N`` by ``N``
-3       ``orientation``   no orientation, or more than one, fits the parity rule
-======  ================  ===================================================================
+====  ===============  ======================================================================
+code  status           cause
+====  ===============  ======================================================================
+0     ``decoded``      the code words follow
+1     ``no lattice``   a bank's peak count was 0, or the lattice determinant was not positive
+2     ``size``         the sites found do not span ``N`` by ``N``
+3     ``orientation``  no orientation, or more than one, fits the parity rule
+====  ===============  ======================================================================
 
 Code word ``w`` carries code bits ``32w`` to ``32w + 31``, the first in bit 0. Bit ``k`` is the site of row ``k / N`` and column ``k % N`` in the code's own orientation, 1 for a dot.
 
@@ -91,48 +91,49 @@ Register port
 
 The port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and ``reg_ack`` falls after it. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. An access takes about 12 cycles of ``clk_reg``.
 
-=====================================  ==================================================================
-case                                   outcome
-=====================================  ==================================================================
-write to a read-only or unused address  ignored, and acknowledged
-read of an unused address              returns 0
+======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+case                                                    outcome
+======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+write to a read-only or unused address                  ignored, and acknowledged
+read of an unused address                               returns 0
 read of a word that hardware updates in the same cycle  returns the value before that update. Every field of one word comes from the same cycle, so a word is never torn
-write of a setting during a frame      detector thresholds act from the next beat. Write them between frames, since a frame that sees both values has no defined dot list
-write of a setting during a decode     passes, vote range and code size are taken when a decode starts, so the write acts from the next decode
-``rst_n`` during an access             the access waits without ``reg_ack`` and is carried out once ``rst_n`` has been released. A write then takes effect after the reset, and a read returns the value after it
-``rst_reg_n`` during an access         ``reg_ack`` falls at once. A write that the ``clk`` side has already taken stays written, otherwise it has no effect, and it never takes effect in part. A read returns nothing
-idle port during either reset          no access is made
-first access after a reset ends        served normally, once both resets are released
-=====================================  ==================================================================
+write of a setting during a frame                       detector thresholds act from the next beat. Write them between frames, since a frame that sees both values has no defined dot list
+write of a setting during a decode                      passes, vote range and code size are taken when a decode starts, so the write acts from the next decode
+``rst_n`` during an access                              the access waits without ``reg_ack`` and is carried out once ``rst_n`` has been released. A write then takes effect after the reset, and a read returns the value after it. An access that the ``clk`` side has already served when ``rst_n`` is asserted can still be acknowledged up to two ``clk_reg`` cycles into the reset, because the reset reaches the port only through a synchronizer. Such a write is then cleared by the reset, and such a read returns the value from before it
+``rst_reg_n`` during an access                          ``reg_ack`` falls at once. A write that the ``clk`` side has already taken stays written, otherwise it has no effect, and it never takes effect in part. A read returns nothing
+idle port during either reset                           no access is made
+``reg_req`` held high through ``rst_reg_n``             taken as a new access once the reset has been released
+first access after a reset ends                         served normally, once both resets are released
+======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Registers
 ---------
 
 Settings are read and written. Everything else is read-only. Vectors are two's complement in 1/64 pixel.
 
-=======  ====================  ====  ==========================================================  ============
-address  name                  type  fields                                                      reset
-=======  ====================  ====  ==========================================================  ============
-0x00     ``ID``                RO    32'h4443_5201                                               
-0x01     ``CONTROL``           RW    [1:0] vote passes (0 acts as 1)                             3
-0x02     ``DETECT``            RW    [7:0] contrast threshold, [15:8] strong threshold           20, 60
-0x03     ``VOTE_RANGE``        RW    [8:0] minimum and [24:16] maximum of ``|dx| + |dy|``, quarter pixels  24, 72
-0x04     ``CODE_SIZE``         RW    [4:0] code size ``N`` (limited to 4 to 16)                  16
-0x05     ``STATUS``            RO    [0] decoding, [1] a list waits for the decoder, [2] reserved (reads 0), [3] frame open  0
-0x06     ``LIST``              RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder  0
-0x07     ``FRAMES``            RO    [15:0] records sent, modulo 65,536                          0
-0x08     ``PEAK_BIN1``         RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1          0
-0x09     ``PEAK_COUNT1``       RO    [15:0] bank 0 and [31:16] bank 1 peak count of pass 1       0
-0x0a     ``PEAK_BIN2``         RO    as ``PEAK_BIN1``, pass 2                                    0
-0x0b     ``PEAK_COUNT2``       RO    as ``PEAK_COUNT1``, pass 2                                  0
-0x0c     ``PEAK_BIN3``         RO    as ``PEAK_BIN1``, pass 3                                    0
-0x0d     ``PEAK_COUNT3``       RO    as ``PEAK_COUNT1``, pass 3                                  0
-0x0e     ``VECTOR_A``          RO    [15:0] ``ax``, [31:16] ``ay`` of the last pass              0
-0x0f     ``VECTOR_B``          RO    [15:0] ``bx``, [31:16] ``by`` of the last pass              0
-0x10     ``STRONG_VOTES``      RO    [15:0] bank 0 and [31:16] bank 1 votes of strong pairs in the last pass  0
-0x11     ``DECODE_CYCLES``     RO    cycles of the last decode, from its start to its last result word  0
-0x12     ``LAST_HEADER``       RO    the last header word sent                                   0
-=======  ====================  ====  ==========================================================  ============
+=======  =================  ====  ================================================================================================  ======
+address  name               type  fields                                                                                            reset
+=======  =================  ====  ================================================================================================  ======
+0x00     ``ID``             RO    32'h4443_5201
+0x01     ``CONTROL``        RW    [1:0] vote passes (0 acts as 1)                                                                   3
+0x02     ``DETECT``         RW    [7:0] contrast threshold, [15:8] strong threshold                                                 20, 60
+0x03     ``VOTE_RANGE``     RW    [8:0] minimum and [24:16] maximum of ``|dx| + |dy|``, quarter pixels                              24, 72
+0x04     ``CODE_SIZE``      RW    [4:0] code size ``N``, read back as written and limited to 4 to 16 when a decode starts           16
+0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] reserved (reads 0), [3] frame open            0
+0x06     ``LIST``           RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder  0
+0x07     ``FRAMES``         RO    [15:0] records sent, modulo 65,536                                                                0
+0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1                                                0
+0x09     ``PEAK_COUNT1``    RO    [15:0] bank 0 and [31:16] bank 1 peak count of pass 1                                             0
+0x0a     ``PEAK_BIN2``      RO    as ``PEAK_BIN1``, pass 2                                                                          0
+0x0b     ``PEAK_COUNT2``    RO    as ``PEAK_COUNT1``, pass 2                                                                        0
+0x0c     ``PEAK_BIN3``      RO    as ``PEAK_BIN1``, pass 3                                                                          0
+0x0d     ``PEAK_COUNT3``    RO    as ``PEAK_COUNT1``, pass 3                                                                        0
+0x0e     ``VECTOR_A``       RO    [15:0] ``ax``, [31:16] ``ay`` of the last pass                                                    0
+0x0f     ``VECTOR_B``       RO    [15:0] ``bx``, [31:16] ``by`` of the last pass                                                    0
+0x10     ``STRONG_VOTES``   RO    [15:0] bank 0 and [31:16] bank 1 votes of strong pairs in the last pass                           0
+0x11     ``DECODE_CYCLES``  RO    cycles of the last decode, from its start to its last result word                                 0
+0x12     ``LAST_HEADER``    RO    the last header word sent                                                                         0
+=======  =================  ====  ================================================================================================  ======
 
 Addresses 0x13 to 0x1f are unused.
 

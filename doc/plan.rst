@@ -10,17 +10,17 @@ Frames and lines
 
 A frame is a sequence of lines, and a line is a sequence of beats of four pixels. Pixel 0 of a beat, in ``pix_data[7:0]``, is the leftmost. A beat is accepted in a cycle in which ``pix_valid`` and ``pix_ready`` are both high.
 
-=====================  ==========================================================
-item                   rule
-=====================  ==========================================================
-line length            2 to 256 beats (8 to 1,024 pixels), the same for every line of a frame
-frame height           5 to 1,024 lines. Lines from 1,024 on are accepted and not tested
-frame start            an accepted beat with ``pix_sof`` while no frame is open
-line end               an accepted beat with ``pix_eol``, or with ``pix_eof``
-frame end              an accepted beat with ``pix_eof``
-outside a frame        beats without ``pix_sof`` are accepted and discarded
+=========================================================================  ======================================================================
+item                                                                       rule
+=========================================================================  ======================================================================
+line length                                                                2 to 256 beats (8 to 1,024 pixels), the same for every line of a frame
+frame height                                                               5 to 1,024 lines. Lines from 1,024 on are accepted and not tested
+frame start                                                                an accepted beat with ``pix_sof`` while no frame is open
+line end                                                                   an accepted beat with ``pix_eol``, or with ``pix_eof``
+frame end                                                                  an accepted beat with ``pix_eof``
+outside a frame                                                            beats without ``pix_sof`` are accepted and discarded
 ``pix_sof`` in a frame ignored, and the beat is taken as an ordinary beat
-=====================  ==========================================================
+=========================================================================  ======================================================================
 
 Frames fill the two dot lists in turn, starting with list 0 after reset. The smallest legal frame has 2 beats by 5 lines and tests one line of four centres.
 
@@ -31,18 +31,18 @@ Write ``P[y][x]`` for the pixel of line ``y`` and column ``x`` of the frame, bot
 
 Every figure below is an unsigned or two's-complement integer, and ``>>`` is an arithmetic shift (a floor).
 
-==============  ======================================================================
-name            definition
-==============  ======================================================================
-``ring``        sum of the 16 pixels with ``max(|dx|, |dy|) = 2``, shifted right by 4
-``core``        ``(7 * S) >> 6``, with ``S`` the sum of the 9 pixels with ``max(|dx|, |dy|) <= 1``
-``D``           ``ring - core``, signed
-candidate       ``D >= T_contrast`` (``DETECT[7:0]``)
-minimum         ``p(0,0) < p(dy,dx)`` for the 12 neighbours before the centre in raster order (``dy < 0``, or ``dy = 0`` and ``dx < 0``), and ``p(0,0) <= p(dy,dx)`` for the 12 after it
-dot             a tested centre that is a candidate and a minimum
-contrast        ``D >> 1``, 7 bits
-strong          ``D >= T_strong`` (``DETECT[15:8]``)
-==============  ======================================================================
+=========  ========================================================================================================================================================================
+name       definition
+=========  ========================================================================================================================================================================
+``ring``   sum of the 16 pixels with ``max(|dx|, |dy|) = 2``, shifted right by 4
+``core``   ``(7 * S) >> 6``, with ``S`` the sum of the 9 pixels with ``max(|dx|, |dy|) <= 1``
+``D``      ``ring - core``, signed
+candidate  ``D >= T_contrast`` (``DETECT[7:0]``)
+minimum    ``p(0,0) < p(dy,dx)`` for the 12 neighbours before the centre in raster order (``dy < 0``, or ``dy = 0`` and ``dx < 0``), and ``p(0,0) <= p(dy,dx)`` for the 12 after it
+dot        a tested centre that is a candidate and a minimum
+contrast   ``D >> 1``, 7 bits
+strong     ``D >= T_strong`` (``DETECT[15:8]``)
+=========  ========================================================================================================================================================================
 
 The minimum breaks ties by position, so two dots are always at least three pixels apart in ``x`` or in ``y``. A beat therefore yields at most two dots, at pixels 0 and 3.
 
@@ -57,14 +57,14 @@ The dot's position is ``x = 4 * xc + qx`` and ``y = 4 * yc + qy`` in quarter pix
 Dot record
 ----------
 
-=========  ===========================================
-bits       field
-=========  ===========================================
-31:20      ``x``, quarter pixels
-19:8       ``y``, quarter pixels
-7:1        contrast
-0          strong
-=========  ===========================================
+=====  =====================
+bits   field
+=====  =====================
+31:20  ``x``, quarter pixels
+19:8   ``y``, quarter pixels
+7:1    contrast
+0      strong
+=====  =====================
 
 Dot list
 --------
@@ -103,12 +103,12 @@ After the votes, each bank is read in bin order and its peak is the first bin wi
 
 The vector of the bank is the count-weighted mean of the values of the peak bin and its eight neighbours (those inside the 32 by 32 bins), in 1/64 pixel:
 
-=================  ================================  ================================
-pass               primary value                     secondary value
-=================  ================================  ================================
-1                  ``64 * bx + 24``                  ``64 * (by - 16) + 24``
-2, 3               ``16 * (op + bx)``                ``16 * (os + by)``
-=================  ================================  ================================
+====  ==================  =======================
+pass  primary value       secondary value
+====  ==================  =======================
+1     ``64 * bx + 24``    ``64 * (by - 16) + 24``
+2, 3  ``16 * (op + bx)``  ``16 * (os + by)``
+====  ==================  =======================
 
 Each mean is ``floor((2 * num + den) / (2 * den))``, with ``num`` the sum of count times value and ``den`` the sum of counts. It is rounded to the nearest 1/64 pixel, halves upwards. Vector ``a = (ax, ay)`` comes from bank 0, whose primary is ``x``, and ``b = (bx, by)`` from bank 1, whose primary is ``y``.
 
@@ -158,42 +158,42 @@ Decode schedule
 
 ``decode_cycles`` counts from the cycle after a frame's last beat is accepted to the cycle in which that frame's last result word is accepted, with ``res_ready`` held high and the decoder idle when the frame ends.
 
-==========================================  =======================  =========================
-step                                        cycles, 512 dots         worst case
-==========================================  =======================  =========================
-drain of the detector and FIFO              about 40                 about 50
-clear of both banks, each pass              512                      512
-votes, each pass                            515 (one dot a cycle)    1,030 (two cycles a dot)
-peak scan, neighbours and means, each pass  about 600                about 600
-inverse, beside the site-map clear          512                      512
-transform and site map                      about 520                about 520
-sampling, orientation and result            about 80                 about 80
-three passes in all                         about 6,100              about 7,650
-==========================================  =======================  =========================
+==========================================  =====================  ========================
+step                                        cycles, 512 dots       worst case
+==========================================  =====================  ========================
+drain of the detector and FIFO              about 40               about 50
+clear of both banks, each pass              512                    512
+votes, each pass                            515 (one dot a cycle)  1,030 (two cycles a dot)
+peak scan, neighbours and means, each pass  about 600              about 600
+inverse, beside the site-map clear          512                    512
+transform and site map                      about 520              about 520
+sampling, orientation and result            about 320              about 320
+three passes in all                         about 6,350            about 7,900
+==========================================  =====================  ========================
 
 A dot takes a second vote cycle only where a bank has more than one qualified pair, which a clean code at its set range never gives. The worst case stays under the 8,000 cycles of the requirements.
 
 Pipeline
 --------
 
-=====================  ==================================================================================
-unit                   structure
-=====================  ==================================================================================
-``dcr_pix_in``         registers at the pins for data, valid and the three flags, the ready register, line and frame counters, write stage
-``dcr_linebuf``        four 256-word line SRAMs as a ring, read one beat ahead of the write, output registers at the SRAM pins that load only on accepted beats, row rotation
-``dcr_window``         5 rows by 12 columns, clock-gated by accepted beats. A beat is tested when the next beat arrives, and a line's last beat in the cycle after it
-``dcr_detect_lane``    four lanes, one per centre of a beat, pipelined for the ring and core sums, the minimum test and the offsets
-``dcr_dotlist``        compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
-``dcr_vote``           ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, range and bin, one for the per-bank select, registered beside each bank
-``dcr_hist_bank``      two banks, read-modify-write in four stages: read issue, bank data register at the SRAM pins, compare, bypass and increment in one cycle, and the write from the result register
-``dcr_peak``           scan of both banks, the neighbour reads, the weighted means
-``dcr_lattice``        inverse and transform, with ``dcr_mult`` multipliers of two pipeline stages
-``dcr_sampler``        bounding box, site reads, orientation and code words
-``dcr_result``         output registers with a two-entry skid buffer
-``dcr_seq``            passes and steps, list ownership, decode-cycle counter
-``dcr_regs``           the register file in the ``clk`` domain
-``dcr_regport``        the port front end and the handshake crossing in the ``clk_reg`` domain
-=====================  ==================================================================================
+===================  ================================================================================================================================================================================
+unit                 structure
+===================  ================================================================================================================================================================================
+``dcr_pix_in``       registers at the pins for data, valid and the three flags, the ready register, line and frame counters, write stage
+``dcr_linebuf``      four 256-word line SRAMs as a ring, read one beat ahead of the write, output registers at the SRAM pins that load only on accepted beats, row rotation
+``dcr_window``       5 rows by 12 columns, clock-gated by accepted beats. A beat is tested when the next beat arrives, and a line's last beat in the cycle after it
+``dcr_detect_lane``  four lanes, one per centre of a beat, pipelined for the ring and core sums, the minimum test and the offsets
+``dcr_dotlist``      compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
+``dcr_vote``         ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, range and bin, one for the per-bank select, registered beside each bank
+``dcr_hist_bank``    two banks, read-modify-write in four stages: read issue, bank data register at the SRAM pins, compare, bypass and increment in one cycle, and the write from the result register
+``dcr_peak``         scan of both banks, the neighbour reads, the weighted means
+``dcr_lattice``      inverse and transform, with ``dcr_mult`` multipliers of two pipeline stages
+``dcr_sampler``      bounding box, site reads, orientation and code words
+``dcr_result``       output registers with a two-entry skid buffer
+``dcr_seq``          passes and steps, list ownership, decode-cycle counter
+``dcr_regs``         the register file in the ``clk`` domain
+``dcr_regport``      the port front end and the handshake crossing in the ``clk_reg`` domain
+===================  ================================================================================================================================================================================
 
 The read-modify-write of a bank compares and bypasses on the 9-bit word address and the whole 32-bit word, and adds to the addressed half, because the write port writes whole words. The bypass covers the three votes in flight, so back-to-back votes to one bin never stall. A read of the word that the write port writes in the same cycle is suppressed and served from the bypass, because the SRAM has no conflict handling. The line buffer reads column ``k + 1`` while it writes column ``k``, so its two ports never meet on one address either.
 
@@ -202,12 +202,12 @@ SRAM contents are unknown after reset. Both banks are cleared at the start of ev
 Clocks and resets
 -----------------
 
-=============  ==========  ==================================================================================
-clock          period      reaches
-=============  ==========  ==================================================================================
-``clk``        8.51 ns     everything but the port front end, from the middle of the south edge
-``clk_reg``    20 ns       the port front end, from the north edge beside the register pins. Asynchronous to ``clk``
-=============  ==========  ==================================================================================
+===========  =======  =========================================================================================
+clock        period   reaches
+===========  =======  =========================================================================================
+``clk``      8.51 ns  everything but the port front end, from the middle of the south edge
+``clk_reg``  20 ns    the port front end, from the north edge beside the register pins. Asynchronous to ``clk``
+===========  =======  =========================================================================================
 
 In mode ``shift`` (``scan_en`` and ``scan_mode`` high) both clocks run at 40 ns. Clock gates sit on the window rows, the line-buffer output registers, the vote lanes' predecessor registers and the decode datapath, with ``scan_en`` as their test enable.
 
@@ -215,13 +215,13 @@ The two domains meet only in the register crossing. The port front end passes a 
 
 ``rst_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer in their own domain. Each also reaches the other domain as a level through a two-flop data synchronizer. It never drives a reset pin there.
 
-=================  ==================================================================================
-event              what happens
-=================  ==================================================================================
-``rst_n`` alone    every ``clk`` register returns to its reset value: the pixel pipeline, both lists, the decoder, the result stream and the register file. ``pix_ready`` and ``res_valid`` are low throughout. A result record in progress is cut without ``res_last``. A register access in progress waits without ``reg_ack`` and is carried out once ``rst_n`` has been released, so a write takes effect after the reset and a read returns the value after it
+===================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================
+event                what happens
+===================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``rst_n`` alone      every ``clk`` register returns to its reset value: the pixel pipeline, both lists, the decoder, the result stream and the register file. ``pix_ready`` and ``res_valid`` are low throughout. A result record in progress is cut without ``res_last``. A register access in progress waits without ``reg_ack`` and is carried out once ``rst_n`` has been released, so a write takes effect after the reset and a read returns the value after it
 ``rst_reg_n`` alone  the port front end returns to idle and ``reg_ack`` falls. The register file keeps its contents and decoding goes on. A write that the ``clk`` side has already taken stays written. Otherwise it has no effect, and a write never takes effect in part. A read cut by the reset returns nothing
-minimum length     each reset is held low for at least 200 ns (10 cycles of ``clk_reg``, 23 of ``clk``) with both clocks running. That covers both reset synchronizers, the cross-domain level synchronizers and a whole handshake round trip
-=================  ==================================================================================
+minimum length       each reset is held low for at least 200 ns (10 cycles of ``clk_reg``, 23 of ``clk``) with both clocks running. That covers both reset synchronizers, the cross-domain level synchronizers and a whole handshake round trip
+===================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 No port takes a transfer while the logic behind it is in reset: ``pix_ready``, ``res_valid`` and ``reg_ack`` are low until it has been released. In ``scan_mode`` the reset synchronizers pass the reset ports straight through.
 
@@ -235,15 +235,15 @@ Floorplan
 
 The core is about 2,100 by 1,400 um (1.5:1). It holds 0.85 mm2 of SRAM and an estimated 0.72 mm2 of standard cells, scan, tree, repair and spares included, at 53% utilization. The outline is fixed at RTL freeze from the measured cell area.
 
-=========================  ===========  ===============================================================
-macros                     orientation  place
-=========================  ===========  ===============================================================
-``line0`` to ``line3``     MX, R0, MX, R0 from the bottom  a stack against the west edge, centred vertically. ``line0`` and ``line1`` face a 90 um channel, ``line1`` and ``line2`` stand back to back 10 um apart, ``line2`` and ``line3`` face the second channel
-``dots0``                  MX           south-west corner, pins facing north
-``dots1``                  R0           north-west corner, pins facing south
-``hist0``                  MX           south edge, east of the detector, pins facing north
-``hist1``                  R0           north edge above ``hist0``, pins facing south
-=========================  ===========  ===============================================================
+======================  ==============================  ========================================================================================================================================================================================================
+macros                  orientation                     place
+======================  ==============================  ========================================================================================================================================================================================================
+``line0`` to ``line3``  MX, R0, MX, R0 from the bottom  a stack against the west edge, centred vertically. ``line0`` and ``line1`` face a 90 um channel, ``line1`` and ``line2`` stand back to back 10 um apart, ``line2`` and ``line3`` face the second channel
+``dots0``               MX                              south-west corner, pins facing north
+``dots1``               R0                              north-west corner, pins facing south
+``hist0``               MX                              south edge, east of the detector, pins facing north
+``hist1``               R0                              north edge above ``hist0``, pins facing south
+======================  ==============================  ========================================================================================================================================================================================================
 
 The detector lies east of the line-buffer stack. The vote array fills the band between the two histogram banks, with each bank's read-modify-write stage along its pin row. Peak search, transform, sampler, result stage and registers fill the east strip. Pixel pins sit on the west edge where a channel meets it, result pins on the east edge, register pins at the east end of the north edge, and clock, reset and scan pins on the south edge.
 
