@@ -32,26 +32,49 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dcr_tb",
-    "files": ["tb/dcr_tb.sv"],
+    "files": [
+      "tb/dcr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=codes",
+      "+test=frames",
       "+test=registers",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=stalls",
+      "+test=stalls +seed=3",
       "+test=dense",
       "+test=hist",
       "+test=smallest"
@@ -67,8 +90,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/dcr/setup.tcl",
-    "sdc": ["constraints/dcr_func.sdc"]
+    "sdc": [
+      "constraints/dcr_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_decode_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_decode_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -86,7 +86,7 @@ module dcr_top
   logic        beat_sol;
   logic        beat_eol;
   logic        beat_eof;
-  logic        beat_in_frame;
+  logic        beat_row_test;
   logic        beat_list;
   logic [7:0]  beat_col;
   logic [9:0]  beat_line;
@@ -103,13 +103,15 @@ module dcr_top
     .pix_ready      (pix_ready),
     .fifo_hold      (fifo_hold),
     .list_busy      (list_busy),
+    .list_hand_valid (list_hand_valid),
+    .list_hand_num  (list_hand_num),
     .frame_open     (frame_open),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_sol       (beat_sol),
     .beat_eol       (beat_eol),
     .beat_eof       (beat_eof),
-    .beat_in_frame  (beat_in_frame),
+    .beat_row_test  (beat_row_test),
     .beat_list      (beat_list),
     .beat_col       (beat_col),
     .beat_line      (beat_line)
@@ -120,7 +122,7 @@ module dcr_top
   logic         rows_sol;
   logic         rows_eol;
   logic         rows_eof;
-  logic         rows_in_frame;
+  logic         rows_row_test;
   logic         rows_list;
   logic [7:0]   rows_col;
   logic [9:0]   rows_line;
@@ -134,7 +136,7 @@ module dcr_top
     .beat_sol       (beat_sol),
     .beat_eol       (beat_eol),
     .beat_eof       (beat_eof),
-    .beat_in_frame  (beat_in_frame),
+    .beat_row_test  (beat_row_test),
     .beat_list      (beat_list),
     .beat_col       (beat_col),
     .beat_line      (beat_line),
@@ -143,7 +145,7 @@ module dcr_top
     .rows_sol       (rows_sol),
     .rows_eol       (rows_eol),
     .rows_eof       (rows_eof),
-    .rows_in_frame  (rows_in_frame),
+    .rows_row_test  (rows_row_test),
     .rows_list      (rows_list),
     .rows_col       (rows_col),
     .rows_line      (rows_line)
@@ -166,7 +168,7 @@ module dcr_top
     .rows_sol       (rows_sol),
     .rows_eol       (rows_eol),
     .rows_eof       (rows_eof),
-    .rows_in_frame  (rows_in_frame),
+    .rows_row_test  (rows_row_test),
     .rows_list      (rows_list),
     .rows_col       (rows_col),
     .rows_line      (rows_line),
@@ -184,6 +186,8 @@ module dcr_top
   logic        lane_valid;
   logic        lane_marker;
   logic        lane_list;
+  logic [9:0]  lane_x;
+  logic [9:0]  lane_y;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     dcr_detect_lane #(.LANE(lane)) u_lane (
@@ -194,23 +198,27 @@ module dcr_top
       .win_valid     (win_valid),
       .win_pixels    (win_pixels),
       .win_test      (win_test[lane]),
-      .win_x         (win_x),
-      .win_y         (win_y),
+      .tag_x         (lane_x),
+      .tag_y         (lane_y),
       .dot_found     (lane_dot[lane]),
       .dot_record    (lane_record[lane])
     );
   end
 
-  // marker and list number follow the lanes' pipeline
+  // marker, list number and position follow the lanes' pipeline
   dcr_lane_tag u_lane_tag (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .win_valid    (win_valid),
     .win_marker   (win_marker),
     .win_list     (win_list),
+    .win_x        (win_x),
+    .win_y        (win_y),
     .tag_valid    (lane_valid),
     .tag_marker   (lane_marker),
-    .tag_list     (lane_list)
+    .tag_list     (lane_list),
+    .tag_x        (lane_x),
+    .tag_y        (lane_y)
   );
 
   dcr_dotlist u_dotlist (
@@ -443,6 +451,7 @@ module dcr_top
   dcr_peak u_peak (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .dec_start    (dec_start),
     .peak_start   (peak_start),
     .dec_pass     (dec_pass),
