@@ -4,7 +4,7 @@
 import random
 import sys
 
-VOTE_DEPTH = 32
+VOTE_DEPTH = 24
 LIST_DOTS = 512
 MAX_LINES = 1024
 

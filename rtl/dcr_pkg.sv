@@ -3,7 +3,7 @@
 package dcr_pkg;
 
   // sizing
-  parameter int VOTE_DEPTH = 32;
+  parameter int VOTE_DEPTH = 24;
   parameter int LINE_BEATS = 256;
   parameter int LIST_DOTS = 512;
   parameter int FIFO_DEPTH = 32;
