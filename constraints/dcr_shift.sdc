@@ -85,5 +85,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 # With the synchronizers bypassed each reset port drives the reset pins of
 # its whole domain. Keep the functional bound of one clk period on these
 # nets, and drop the hold check because the tester holds them during shift.
+# Give each reset an arrival at its own clock edge, so that no port is left
+# without a delay. The bound below still governs the paths.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

@@ -131,7 +131,7 @@ address  name               type  fields                                        
 0x0e     ``VECTOR_A``       RO    [15:0] ``ax``, [31:16] ``ay`` of the last pass                                                    0
 0x0f     ``VECTOR_B``       RO    [15:0] ``bx``, [31:16] ``by`` of the last pass                                                    0
 0x10     ``STRONG_VOTES``   RO    [15:0] bank 0 and [31:16] bank 1 votes of strong pairs in the last pass                           0
-0x11     ``DECODE_CYCLES``  RO    cycles of the last decode, from its start to its last result word                                 0
+0x11     ``DECODE_CYCLES``  RO    [15:0] cycles of the last decode, from its start to its last result word, saturating at 65,535    0
 0x12     ``LAST_HEADER``    RO    the last header word sent                                                                         0
 =======  =================  ====  ================================================================================================  ======
 

@@ -30,6 +30,8 @@ module dcr_tb;
   localparam real RESET_NS = 200.0;
   localparam int DECODE_LIMIT = 8000;
   localparam int DRAIN_LIMIT = 100;
+  localparam int SCHEDULE_SLACK = 150;
+  localparam int COUNT_LIMIT = 65535;
 
   // ports
   logic        clk = 1'b0;
@@ -367,6 +369,7 @@ module dcr_tb;
   logic [31:0] config_mem [0:7];
   logic [35:0] pixel_mem [0:PIXEL_WORDS-1];
   logic [31:0] expect_mem [0:MAX_FRAMES*EXPECT_WORDS-1];
+  logic [31:0] schedule_mem [0:MAX_FRAMES-1];
   int    case_frames = 0;
   int    case_beats = 0;
   bit    case_streamed = 1'b0;
@@ -388,8 +391,9 @@ module dcr_tb;
     folder = {"tests/cases/", name, "/"};
     ok = 1'b0;
 
-    // read the three files
-    if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "pixels.hex"}) || !file_exists({folder, "expect.hex"})) begin
+    // read the case files
+    if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "pixels.hex"}) || !file_exists({folder, "expect.hex"})
+        || !file_exists({folder, "schedule.hex"})) begin
       fail($sformatf("case %s: files missing in %s", name, folder));
       return;
     end
@@ -405,6 +409,7 @@ module dcr_tb;
     for (int i = 0; i < case_beats; i++) pixel_mem[i] = 36'd0;
     $readmemh({folder, "pixels.hex"}, pixel_mem);
     $readmemh({folder, "expect.hex"}, expect_mem);
+    $readmemh({folder, "schedule.hex"}, schedule_mem);
 
     // split the beats at each end of frame
     frame = 0;
@@ -791,6 +796,50 @@ module dcr_tb;
     end
   endtask
 
+  // judge DECODE_CYCLES after a decode too long to count
+  task automatic check_long_decode(input string label, input int frame, input logic [31:0] value);
+    longint measured;
+    bit full;
+    bit wrapped;
+    checks++;
+    if (frame >= eof_cycle.size() || frame >= record_cycle.size() || !eof_idle[frame]) begin
+      fail($sformatf("%s: decode not timed", label));
+      return;
+    end
+    measured = record_cycle[frame] - eof_cycle[frame];
+    full = (longint'(value) <= measured) && (longint'(value) + DRAIN_LIMIT >= measured);
+    wrapped = (value <= COUNT_LIMIT) && (16'(measured - longint'(value)) <= DRAIN_LIMIT);
+    if (measured <= COUNT_LIMIT) fail($sformatf("%s: decode of %0d cycles is too short for the test", label, measured));
+    if (value != COUNT_LIMIT && !full && !wrapped) begin
+      fail($sformatf("%s: DECODE_CYCLES is %0d after %0d cycles from the end of frame", label, value, measured));
+    end
+  endtask
+
+  // compare with the schedule of the case file
+  // The schedule counts one vote cycle a dot, plus one for each dot with two qualified pairs in a bank.
+  // Every other step is given only roughly, so a decode may miss it by SCHEDULE_SLACK either way.
+  task automatic check_schedule(input string label, input int frame, input logic [31:0] value, input int stalls);
+    int expected;
+    checks++;
+    expected = int'(schedule_mem[frame]) + stalls;
+    if (int'(value) > expected + SCHEDULE_SLACK || int'(value) + SCHEDULE_SLACK < expected) begin
+      fail($sformatf("%s: DECODE_CYCLES is %0d, the schedule and %0d cycles of back-pressure give %0d",
+                     label, value, stalls, expected));
+    end
+  endtask
+
+  // Without back-pressure a streamed frame's decode must also keep to the schedule, plus its drain.
+  task automatic check_streamed_schedule(input string label, input int frame);
+    longint measured;
+    if (frame >= eof_cycle.size() || frame >= record_cycle.size() || !eof_idle[frame]) return;
+    checks++;
+    measured = record_cycle[frame] - eof_cycle[frame];
+    if (measured > longint'(schedule_mem[frame]) + DRAIN_LIMIT + SCHEDULE_SLACK) begin
+      fail($sformatf("%s: decode took %0d cycles, the schedule gives %0d and the drain", label, measured,
+                     schedule_mem[frame]));
+    end
+  endtask
+
   // write settings while the decoder works, which must act from the next decode only
   task automatic disturb_decode(input string label, input int records, output bit disturbed);
     logic [31:0] status;
@@ -852,6 +901,7 @@ module dcr_tb;
     string label;
     int pixel_stalls_before;
     int result_stalls_before;
+    int frame_stalls_before;
 
     load_case(name, ok);
     if (!ok) return;
@@ -888,6 +938,7 @@ module dcr_tb;
       join
       for (int frame = 0; frame < case_frames; frame++) begin
         note_decode_cycles($sformatf("case %s frame %0d", name, frame), frame);
+        if (res_percent >= 100) check_streamed_schedule($sformatf("case %s frame %0d", name, frame), frame);
       end
       label = $sformatf("case %s frame %0d", name, case_frames - 1);
       expect_case_registers(label, case_frames - 1);
@@ -901,6 +952,7 @@ module dcr_tb;
         value[9:0] = 10'(frame);
 
         // send the frame, with stray beats ahead and a stray pix_sof inside
+        frame_stalls_before = result_stalls;
         send_junk(random_below(4), stopped);
         if (frame % 3 == 1) add_stray_sof(frame);
         send_beats(frame_first[frame], frame_last[frame], stopped);
@@ -927,6 +979,7 @@ module dcr_tb;
         expect_idle_status(label, frame + 1, value);
         reg_read(ADDR_DECODE_CYCLES, value);
         check_decode_register(label, frame, value);
+        check_schedule(label, frame, value, result_stalls - frame_stalls_before);
         if (disturbed) write_case_config();
         if (record_ok) begin
           $display("%s: ok, header 0x%08h, DECODE_CYCLES %0d", label, previous_header, value);
@@ -978,13 +1031,13 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [5];
+    string names [6];
     bit ok;
-    names = '{"framing", "wide", "tall", "limits", "empty"};
+    names = '{"framing", "wide", "tall", "limits", "far", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin
-      run_case(names[i], i == 0, i == 4, ok);
+      run_case(names[i], i == 0, i == 5, ok);
     end
   endtask
 
@@ -1009,12 +1062,13 @@ module dcr_tb;
     run_case("full", 1'b0, 1'b0, ok);
   endtask
 
-  // half-word votes, then consecutive frames
+  // half-word votes, votes from the deepest lane, then consecutive frames
   task automatic test_hist();
     bit ok;
     res_percent = 90;
     gap_percent = 2;
     run_case("hist", 1'b0, 1'b1, ok);
+    run_case("deep", 1'b0, 1'b0, ok);
     run_case("codes_n10", 1'b0, 1'b1, ok);
   endtask
 
@@ -1168,6 +1222,19 @@ module dcr_tb;
     expect_blank_record("code size of the next decode", 13, 5, ok);
     expect_idle_status("end of register run", 6, header(1, 0, 13, 0, 0, 5));
     $display("registers: a setting written during a decode acts from the next one");
+
+    // hold a record until the decode outlasts DECODE_CYCLES
+    // The field width is not given, so a full count, a count modulo 65,536 and 65,535 are all taken.
+    res_hold = 1'b1;
+    send_blank(2, 5, stopped);
+    $display("registers: holding the result stream for %0d cycles", COUNT_LIMIT + 4000);
+    wait_cycles(COUNT_LIMIT + 4000);
+    res_hold = 1'b0;
+    expect_blank_record("record held past the counter range", 13, 6, ok);
+    reg_read(ADDR_DECODE_CYCLES, value);
+    check_long_decode("record held past the counter range", 6, value);
+    expect_idle_status("after the long decode", 7, header(1, 0, 13, 0, 0, 6));
+    $display("registers: DECODE_CYCLES 0x%08h after a decode longer than %0d cycles", value, COUNT_LIMIT);
   endtask
 
   // reset sweep results

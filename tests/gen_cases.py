@@ -176,6 +176,20 @@ def register_block(result):
     return block
 
 
+# add up the decode steps
+def schedule(result, count):
+    cycles = 0
+    for record in result["passes"]:
+        cycles += 512 + count + 3 + record["second_cycles"] + 600
+    if "det" in result:
+        cycles += 512
+    if "box" in result:
+        cycles += count + 8
+        if result["status"] != model.STATUS_SIZE:
+            cycles += 320
+    return cycles
+
+
 def beats_of(frame):
     width = frame.beats
     beats = []
@@ -202,6 +216,7 @@ def build_case(case, folder, verbose=True):
     beats = []
     expect_a = []
     expect_b = []
+    cycles = []
     dot_blocks = []
     summary = []
     warnings = 0
@@ -228,6 +243,7 @@ def build_case(case, folder, verbose=True):
             raise SystemExit("%s frame %d: %s" % (case.name, index, ", ".join(edges)))
         expect_a += register_block(result_a)
         expect_b += register_block(result_b)
+        cycles.append(schedule(result_a, dots["count"]))
         dot_blocks.append([(dots["count"] & 0x3FF) | ((1 if dots["list_full"] else 0) << 16)]
                           + dots["records"] + [0] * (512 - dots["count"]))
         beats += beats_of(frame)
@@ -273,6 +289,7 @@ def build_case(case, folder, verbose=True):
     write_words(os.path.join(folder, "expect.hex"), header, expect_a)
     write_words(os.path.join(folder, "expect_revb.hex"), header, expect_b)
     write_words(os.path.join(folder, "dots.hex"), header, [w for block in dot_blocks for w in block])
+    write_words(os.path.join(folder, "schedule.hex"), header, cycles)
     return summary, len(beats), warnings
 
 
@@ -617,6 +634,43 @@ def case_limits():
     return case
 
 
+def case_deep():
+    settings = {"CONTROL": 1, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(20, 40), "CODE_SIZE": 16}
+    case = Case("deep", settings)
+    case.purpose = "every vote of a frame from the predecessor VOTE_DEPTH dots back"
+    look = {"background": 200, "depth": (150, 150), "noise": 1.5}
+    rng = random.Random(1700)
+
+    # Two rows of VOTE_DEPTH dots 16 px apart, the second 4 px right and 3.75 px down. Only the pair
+    # of a dot with the one above it lies in range, at (16, 15) quarter pixels, so each vote of the
+    # frame comes from the deepest lane and lands in bank 0 with a secondary of 3 modulo 4.
+    depth = model.VOTE_DEPTH
+    spots = [spot(rng, 6.0 + 16 * k, 6.0, look) for k in range(depth)]
+    spots += [spot(rng, 10.0 + 16 * k, 9.75, look) for k in range(depth)]
+    frame = Frame((16 * depth + 12) // 4 + 1, 16, spots, look, 1701)
+    frame.note = "two rows of %d dots" % depth
+    case.frames.append(frame)
+    return case
+
+
+def case_far():
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(26, 44), "CODE_SIZE": 4}
+    case = Case("far", settings)
+    case.purpose = "a dot on the lattice 58 pitches right of dot 0 widens the box"
+
+    # The lone dot sits 522 px right of dot 0, an offset of 2,088 quarter pixels that no code reaches.
+    frame = code_frame(1802, 4, 9.0, 0.0, 2, HIGH)
+    a, b, shift_x, shift_y = frame.sites
+    rng = random.Random(1852)
+    frame.spots.append(spot(rng, shift_x + 58 * a[0] + 2 * b[0], shift_y + 58 * a[1] + 2 * b[1], HIGH))
+    frame.beats = int(math.ceil((shift_x + 58 * a[0] + 8) / 4.0))
+    frame.note += ", lone dot at site (58, 2)"
+    case.frames.append(frame)
+    return case
+
+
 def all_cases():
     return [
         case_codes("codes_n16", 16, (6.0, 7.0, 6.5), (0.0, 12.0, -8.0, 0.0, 15.0, -15.0, 5.0, -11.0),
@@ -641,6 +695,8 @@ def all_cases():
         case_tall(),
         case_framing(),
         case_limits(),
+        case_deep(),
+        case_far(),
     ]
 
 
@@ -693,10 +749,17 @@ file                   contents
 ``expect_revb.hex``    the same for revision B, where a pair of strong dots votes 2
 ``dots.hex``           F blocks of 513 words: count in bits 9:0 and list-full in bit 16, then the
                        512 dot records of the list, zero padded
+``schedule.hex``       F words: the decode cycles of each frame in revision A by the schedule of
+                       the specification, without the drain and result back-pressure
 =====================  =========================================================================
 
 Flag bit 0 set means that the frames may be streamed back to back. With it clear, the testbench waits
 for each record and reads the registers before it sends the next frame.
+
+The schedule sums, for every pass run, 512 cycles of clear, one vote cycle for each dot plus 3, one more
+for each dot with two or more qualified pairs in a bank, and 600 for the peak search. A decode that
+reaches the inverse adds 512, the transform adds the dot count plus 8, and sampling adds 320 unless the
+box does not fit.
 
 =========  =====================================================================================
 word       contents of an ``expect.hex`` block
