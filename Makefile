@@ -1,0 +1,115 @@
+# Cumberland-DCR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := dcr
+FLOW := flow/$(DESIGN)
+LIB := flow/lib
+BUILD ?= build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+# Tool settings, read by the flow scripts
+export DCR_BUILD := $(abspath $(BUILD))
+export DCR_RTL ?= $(CURDIR)/rtl/dcr_pkg.sv $(filter-out %/dcr_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+export DCR_SDC ?= $(CURDIR)/constraints/dcr_func.sdc
+export DCR_THREADS ?= 8
+export TMPDIR ?= /tmp
+
+# Leave scan_en and scan_mode free in the flow, so that shift paths are
+# timed and repaired at the functional period
+export DCR_SCAN_FREE := 1
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit -threads 4
+OPENROAD_PLACE := openroad -no_init -exit -threads $(DCR_THREADS)
+TIME := /usr/bin/time -f "run: %e s, %M kB peak"
+
+# Inputs of each stage, hashed for the content stamps
+SETUP := $(FLOW)/setup.tcl $(LIB)/load.tcl $(LIB)/checks.tcl
+SYNTH_INPUTS := $(DCR_RTL) $(FLOW)/setup.tcl $(FLOW)/synth.tcl $(LIB)/cell_count.tcl $(LIB)/abc_delay.script
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(DCR_SDC) $(SETUP) $(LIB)/ties.tcl $(FLOW)/floorplan.tcl
+PINS_INPUTS := $(BUILD)/2_1_floorplan.odb $(SETUP) $(FLOW)/pins.tcl
+SCAN_INPUTS := $(BUILD)/2_2_pins.odb $(SETUP) $(FLOW)/scan.tcl
+PDN_INPUTS := $(BUILD)/2_3_scan.odb $(SETUP) $(FLOW)/pdn.tcl
+GLOBAL_INPUTS := $(BUILD)/2_4_pdn.odb $(DCR_SDC) $(SETUP) $(FLOW)/place.tcl
+SPARES_INPUTS := $(BUILD)/3_1_global.odb $(SETUP) $(FLOW)/spares.tcl
+RESIZE_INPUTS := $(BUILD)/3_2_spares.odb $(DCR_SDC) $(SETUP) $(FLOW)/resize.tcl
+REPORT_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/report_place.tcl
+
+.PHONY: all synth floorplan place ci-flow signoff clean force
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_4_pdn.odb
+place: $(REPORTS)/place_timing_functional.txt
+ci-flow: place
+	@grep -h "^run:" $(LOGS)/*.log | awk '{total += $$2} END {printf "ci-flow: %.0f s in all stages\n", total}'
+	@echo "ci-flow: placement passed its checks"
+
+# The build folder is a link to a cache in a working copy, and a plain
+# folder in a fresh clone
+build:
+	mkdir -p build
+
+# Show only the stage's progress lines and errors on the console
+show = { grep -E "^($(1)|run):|ERROR|^Error" || true; }
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a
+# stage reruns on new content and never on a new file date alone
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/%.sum: force | build
+	$(call stamp,$($(shell echo $* | tr a-z A-Z)_INPUTS))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	$(TIME) $(YOSYS) -c $(FLOW)/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | $(call show,synth)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(TIME) $(OPENROAD) $(FLOW)/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log | $(call show,floorplan|ties|check_macros)
+
+$(BUILD)/2_2_pins.odb: $(STAMPS)/pins.sum
+	$(TIME) $(OPENROAD) $(FLOW)/pins.tcl 2>&1 | tee $(LOGS)/2_2_pins.log | $(call show,pins|check_pins)
+
+$(BUILD)/2_3_scan.odb: $(STAMPS)/scan.sum
+	$(TIME) $(OPENROAD) $(FLOW)/scan.tcl 2>&1 | tee $(LOGS)/2_3_scan.log | $(call show,scan)
+
+$(BUILD)/2_4_pdn.odb: $(STAMPS)/pdn.sum
+	$(TIME) $(OPENROAD) $(FLOW)/pdn.tcl 2>&1 | tee $(LOGS)/2_4_pdn.log | $(call show,check_supplies)
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/place.tcl 2>&1 | tee $(LOGS)/3_1_global.log | $(call show,place)
+
+$(BUILD)/3_2_spares.odb: $(STAMPS)/spares.sum
+	$(TIME) $(OPENROAD) $(FLOW)/spares.tcl 2>&1 | tee $(LOGS)/3_2_spares.log | $(call show,spares|check_spares)
+
+$(BUILD)/3_place.odb: $(STAMPS)/resize.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/resize.tcl 2>&1 | tee $(LOGS)/3_3_resize.log | $(call show,resize)
+
+$(REPORTS)/place_timing_functional.txt: $(STAMPS)/report.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/report_place.tcl 2>&1 | tee $(LOGS)/3_4_report.log | $(call show,report|check_\w+)
+
+# Stage inputs that an earlier stage makes
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v
+$(STAMPS)/pins.sum: $(BUILD)/2_1_floorplan.odb
+$(STAMPS)/scan.sum: $(BUILD)/2_2_pins.odb
+$(STAMPS)/pdn.sum: $(BUILD)/2_3_scan.odb
+$(STAMPS)/global.sum: $(BUILD)/2_4_pdn.odb
+$(STAMPS)/spares.sum: $(BUILD)/3_1_global.odb
+$(STAMPS)/resize.sum: $(BUILD)/3_2_spares.odb
+$(STAMPS)/report.sum: $(BUILD)/3_place.odb
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) place
+
+clean:
+	rm -rf $(BUILD)

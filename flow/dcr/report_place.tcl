@@ -1,0 +1,95 @@
+# dcr placement reports
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/load.tcl
+source $flow_root/lib/checks.tcl
+
+open_stage 3_place
+set_thread_count $threads
+set_routing_layers -signal $routing_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Check constraints and supplies on the placed design
+check_constrained $report_dir/place_constrained.txt
+check_macros $report_dir/place_macros.txt
+check_supplies $report_dir/place_supplies.txt
+
+# Write the ten worst endpoints over all path groups
+proc write_worst_paths {file_name} {
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1] {
+    lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  set channel [open $file_name w]
+  puts $channel [format "%-9s %-60s %s" slack_ns startpoint endpoint]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    puts $channel [format "%-9.3f %-60s %s" {*}$row]
+  }
+  close $channel
+}
+
+# Report setup at the slow corner, the top 20 paths and the failing count
+proc report_setup {mode} {
+  set timing_file $::report_dir/place_timing_$mode.txt
+  report_worst_slack -max -digits 3 > $timing_file
+  report_tns -digits 3 >> $timing_file
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $timing_file
+  write_worst_paths $::report_dir/place_worst_paths_$mode.txt
+  set failing [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  puts "report: $mode worst setup slack [format %.3f [worst_slack -max]] ns, total [format %.1f [total_negative_slack -max]] ns, $failing failing endpoints"
+}
+
+# Time the flow's own setting first, with the test controls free
+report_setup scan_free
+
+# Time again with scan_en and scan_mode at 0, as the functional mode has them
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_setup functional
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Report area and utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area [placed_area]
+set macro_area [placed_area 1]
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cell_count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set channel [open $report_dir/place_area.txt w]
+puts $channel [format "cells            %d" $cell_count]
+puts $channel [format "cell area        %.0f um2" $cell_area]
+puts $channel [format "SRAM area        %.0f um2" $macro_area]
+puts $channel [format "core area        %.0f um2" $core_area]
+puts $channel [format "utilization      %.1f %%" $utilization]
+close $channel
+puts "report: $cell_count cells, [format %.0f $cell_area] um2, utilization [format %.1f $utilization]%"
+
+# Estimate routing congestion with the placement's layer settings. A few
+# rip-up rounds are enough for an estimate and keep the stage short.
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_file $report_dir/place_congestion.rpt
+global_route -congestion_iterations 3 -allow_congestion -verbose -congestion_report_file $congestion_file
+set channel [open $congestion_file]
+set overflow 0
+set tiles 0
+foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+  incr overflow $amount
+  incr tiles
+}
+close $channel
+puts "report: global route overflow $overflow tracks in $tiles congested tiles"
+
+# Draw the placement with klayout, because save_image needs a display
+write_def $build_dir/3_place.def
+exec klayout -zz -r $flow_root/lib/picture.py -rd def_file=$build_dir/3_place.def \
+  -rd png_file=$report_dir/place.png -rd width=1050 -rd height=700
+puts "report: picture in $report_dir/place.png"

@@ -1,0 +1,117 @@
+# dcr block settings
+
+# Design
+set design dcr_top
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set project_root [file dirname $flow_root]
+set build_dir [expr {[info exists ::env(DCR_BUILD)] ? $::env(DCR_BUILD) : "$project_root/build/dcr"}]
+set report_dir $build_dir/reports
+
+# Kit views
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set macro_lefs {}
+foreach master $sram_masters {
+  lappend macro_lefs $pdk/sg13g2_sram/lef/$master.lef
+}
+
+# Corners, slow first. The SRAMs' fast view is characterized at -55 C.
+set corners {slow fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(typ) typ_1p20V_25C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+foreach corner {slow typ fast} {
+  set liberty($corner) [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+  foreach master $sram_masters {
+    lappend liberty($corner) $pdk/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+  }
+}
+
+# Synthesis
+set keep_modules {dcr_hist_incr}
+set abc_script $flow_root/lib/abc_delay.script
+set clock_period_ps 8510
+set buffer_cell sg13g2_buf_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Cells kept out of mapping and repair: the platform's list, the latches,
+# the filler and decap cells, and the antenna diode.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+  sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
+}
+
+# Constraints
+set sdc_files [expr {[info exists ::env(DCR_SDC)] ? $::env(DCR_SDC) : "$project_root/constraints/dcr_func.sdc"}]
+
+# Floorplan
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {[info exists ::env(DCR_CORE_WIDTH)] ? $::env(DCR_CORE_WIDTH) : 2100.0}]
+set core_height [expr {[info exists ::env(DCR_CORE_HEIGHT)] ? $::env(DCR_CORE_HEIGHT) : 1400.0}]
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 10.0
+set line_channel 90.0
+set line_gap 10.0
+set detector_width 300.0
+
+# SRAM orientations, so that every pin row faces its logic
+set sram_orientation {
+  line0 MX line1 R0 line2 MX line3 R0
+  dots0 MX dots1 R0
+  hist0 MX hist1 R0
+}
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_size {0.2 1.0}
+set pin_pitch 1.68
+set register_pin_pitch 3.36
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.0
+set strap_pitch 52.92
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 37.8
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+
+# Placement
+set threads [expr {[info exists ::env(DCR_THREADS)] ? $::env(DCR_THREADS) : 8}]
+set place_density 0.55
+set place_density_margin 0.1
+set timing_driven 1
+set routing_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+
+# Routing capacity held back on each layer, most on Metal2 and Metal3,
+# which carry the cell pins and the SRAM pin rows
+set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# Spare cells
+set spare_fraction 0.03
+set spare_reach 100.0
+set spare_gates {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_revb_gates {sg13g2_xnor2_1 sg13g2_xnor2_1}
+set spare_revb_flops 2
