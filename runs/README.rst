@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. The records beside this table give the cause and the fix for every run that decided something. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, functional mode, unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (tracks)
+     - DRC
+     - cell area (mm2)
+     - record
+   * - synth-d32
+     - 1b94afe
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.93 (68,013 cells)
+     - ``synth-depth.rst``
+   * - place-1
+     - 8146125
+     - global placement and repair
+     - -2.20
+     - -2.3
+     - not run
+     - 10,878
+     - not run
+     - 1.045 (71,429 cells)
+     - ``place-1.rst``
