@@ -1,0 +1,39 @@
+Integration notes
+=================
+
+Cumberland-DCR is delivered as one flat hard block, ``dcr_top``, in IHP SG13G2. This page is for you if you place the block on the chip and connect its ports, clocks, resets and supplies.
+
+Placement on the chip
+---------------------
+
+The block's outline is a rectangle of about 1.5:1. Its pins sit on four edges by function, so that the block can face its neighbours directly.
+
+======  ==========================================================  =================================
+edge    pins                                                        neighbour
+======  ==========================================================  =================================
+west    ``pix_*``, in the mouth of the lower line-buffer channel    the image pipeline
+east    ``res_*``, centred                                          the result consumer
+north   ``clk_reg``, ``rst_reg_n``, ``reg_*``, at the east end      the register bus bridge
+south   ``clk`` (middle), ``rst_n``, ``scan_*``                     clock generator and test control
+======  ==========================================================  =================================
+
+The image pipeline is a reused hard block with unregistered ports, so the pixel ports have the tightest budget (5.53 ns of 8.51 ns is used outside). Keep the route from its pins to the west edge short.
+
+Supplies
+--------
+
+The block's supply pins are its vertical TopMetal1 straps (``VDD`` and ``VSS``, 2.2 um wide every 75.6 um). The block draws nothing on TopMetal2, which is the chip's. Drop your TopMetal2 straps across the block and connect them to the TopMetal1 straps with TopVia2 where they cross. The block's IR-drop budget of 3% per rail is computed with the supply fed at those crossings, so a chip grid with another pitch needs a new analysis. Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um (rule TM2.bR), power straps included.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 8.51 ns and ``clk_reg`` at 20 ns, asynchronous to each other. Both must run while either reset is asserted. Hold each reset low for at least 200 ns. The block synchronizes the release of each reset in its own domain, so you may release them in any order and at any time.
+
+In test, ``scan_en`` and ``scan_mode`` at 1 select the shift mode at 40 ns on both clocks. Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``. ``scan_mode`` passes both reset ports straight to the registers, so hold the resets inactive while shifting.
+
+Timing views and constraints
+----------------------------
+
+``constraints/dcr_func.sdc`` and ``constraints/dcr_shift.sdc`` are the block's constraints by mode. Port delays count from the mean clock arrival at the block's registers. The only exceptions are the bounds on the register crossing and on the two reset inputs, and each carries its reason in the file.
+
+The register port uses a four-phase handshake that tolerates any clock ratio. The interface description gives its rules.
