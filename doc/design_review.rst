@@ -50,7 +50,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - DR-8
      - With four dots a beat and about eleven beats in flight after ``pix_ready`` falls, the ready threshold exceeds the 32-entry FIFO, and the unit's budget left out the FIFO's flops.
      - medium
-     - The minimum test breaks ties by position (at most two dots a beat), and the specification states the threshold of 16 entries against 15 beats in flight. The dot list unit was recounted.
+     - The minimum test breaks ties by position (at most two dots a beat), and the specification states the threshold of 16 entries against nine tests in flight (a peak of 25 entries). The dot list unit was recounted.
      - ``dense`` (dense rows with back-pressure, no dot lost), first synthesis count per unit
    * - DR-9
      - The cell ceiling of 62,000 is twice the stated size, so the size check passes 93,000 cells.

@@ -52,6 +52,8 @@ The sub-pixel offset comes from the darkness ``w(dy, dx) = max(0, ring - p(dy, d
 * 1 with the sign of ``N`` where ``8 * |N| < 3 * Den``,
 * 2 with the sign of ``N`` otherwise.
 
+A zero ``N`` counts as positive. It reaches the last two cases only when ``Den`` is 0, which needs a contrast threshold of about 4 or less, and then gives +2.
+
 The dot's position is ``x = 4 * xc + qx`` and ``y = 4 * yc + qy`` in quarter pixels (10.2 fixed point, 12 bits each).
 
 Dot record
@@ -71,7 +73,7 @@ Dot list
 
 Dots enter the list in raster order of their centres: by line, then by column. A list holds at most 512 dots. A dot found when the frame's list already holds 512 is dropped, the count stays at 512 and the frame's list-full flag is set.
 
-The dots of a beat go into a 32-entry FIFO in front of the list SRAM, which takes one write a cycle. Each FIFO entry carries its list number. ``pix_ready`` is low in every cycle that follows a cycle in which the FIFO held 16 entries or more. At most 15 beats are in flight between the pins and the FIFO, and the FIFO gains at most one entry a cycle while it drains, so it never overflows and no dot is lost in it.
+The dots of a beat go into a 32-entry FIFO in front of the list SRAM, which takes one write a cycle. Each FIFO entry carries its list number. ``pix_ready`` is low in every cycle that follows a cycle in which the FIFO held 16 entries or more. At most nine tests (eight beats and one line flush) are in flight between the pins and the FIFO when ``pix_ready`` falls, and the FIFO gains at most one entry a cycle while it drains, so it peaks at 25 entries and no dot is lost in it.
 
 An end-of-frame marker follows the frame's last beat through the detector and the FIFO. The list is handed to the decoder when the marker leaves the FIFO, with its list number, dot count and list-full flag. The decoder never reads the list that the detector is filling, because ``pix_ready`` stays low after an accepted ``pix_eof`` until the list that the next frame will fill is free: neither waiting for the decoder nor being decoded.
 

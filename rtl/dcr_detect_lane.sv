@@ -175,36 +175,27 @@ module dcr_detect_lane #(
   logic        [11:0] pos_x;
   logic        [11:0] pos_y;
 
-  // Compare 8|N| against Den and 3 Den as two sums each, which needs no absolute value.
   function automatic logic signed [2:0] quarter_offset(
     input logic signed [10:0] num,
     input logic        [11:0] total,
     input logic        [13:0] total3
   );
-    logic signed [15:0] num8;
-    logic               below_den;
-    logic               below_den3;
+    logic        [9:0]  magnitude;
+    logic        [12:0] num8;
     logic signed [2:0]  size;
 
-    num8 = 16'(num) <<< 3;
-    below_den = ($signed({4'b0000, total}) - num8 > 0) && ($signed({4'b0000, total}) + num8 > 0);
-    below_den3 = ($signed({2'b00, total3}) - num8 > 0) && ($signed({2'b00, total3}) + num8 > 0);
-    if (below_den) begin
+    magnitude = num[10] ? 10'(-num) : num[9:0];
+    num8 = {magnitude, 3'b000};
+    if (14'(num8) < 14'(total)) begin
       size = 3'sd0;
-    end else if (below_den3) begin
+    end else if (14'(num8) < total3) begin
       size = 3'sd1;
     end else begin
       size = 3'sd2;
     end
 
-    // Take the sign of zero as zero. Only a window with no darkness at all (Den = 0) reaches this.
-    if (num < 0) begin
-      return -size;
-    end else if (num > 0) begin
-      return size;
-    end else begin
-      return 3'sd0;
-    end
+    // A zero numerator counts as positive. That only shows where Den is 0 as well, and then gives +2.
+    return num[10] ? -size : size;
   endfunction
 
   assign offset_x = quarter_offset(s3_num_x, s3_den, s3_den3);

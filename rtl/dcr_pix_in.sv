@@ -116,8 +116,7 @@ module dcr_pix_in (
     end
   end
 
-  // Lines from 1,024 on are not tested. Flag them, because the line count wraps to 0 there.
-
+  // Flag lines from 1,024 on, which are not tested, because the line count wraps to 0 there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tall_q <= 1'b0;
