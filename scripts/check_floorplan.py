@@ -9,6 +9,11 @@ import odb
 
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.5
+
+# Before the clock tree the cells still lack the tree, hold buffers and
+# the last repair, which add 10 to 15% of cell area (about 6 points here).
+# A placed design is held below the final band's top and within reach of it.
+PLACED_UTILIZATION_LOW = 46.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 
@@ -91,7 +96,7 @@ def find_macros(block):
     return found
 
 
-def check_utilization(block, report):
+def check_utilization(block, report, stage):
     dbu = block.getDbUnitsPerMicron()
     core = box_um(block.getCoreArea(), dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -105,10 +110,14 @@ def check_utilization(block, report):
         elif not PHYSICAL.search(master.getName()) and master.getType() not in ("CORE_SPACER", "CORE_WELLTAP"):
             cell_area += area
     percent = 100.0 * (cell_area + macro_area) / core_area
-    passed = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE
+    if stage == "final":
+        passed = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE
+        target = f"target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g}"
+    else:
+        passed = PLACED_UTILIZATION_LOW <= percent <= UTILIZATION_PCT + UTILIZATION_TOLERANCE
+        target = f"placed window {PLACED_UTILIZATION_LOW:g} to {UTILIZATION_PCT + UTILIZATION_TOLERANCE:g} for a final {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g}"
     report.add("utilization", passed,
-               f"{percent:.1f}% (cells {cell_area:.0f} um2, SRAM {macro_area:.0f} um2, core {core_area:.0f} um2; "
-               f"target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g})")
+               f"{percent:.1f}% (cells {cell_area:.0f} um2, SRAM {macro_area:.0f} um2, core {core_area:.0f} um2; {target})")
 
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
@@ -424,9 +433,9 @@ def check_layers(block, report):
     report.add("layers/topmetal2", chip_shapes == 0, f"{chip_shapes} shapes on {CHIP_LAYER}")
 
 
-def run_checks(block, settings, report):
+def run_checks(block, settings, report, stage="place"):
     macros = find_macros(block)
-    check_utilization(block, report)
+    check_utilization(block, report, stage)
     check_macros(block, macros, report)
     check_keepouts(block, macros, settings, report)
     check_pins(block, macros, report)
@@ -473,6 +482,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/dcr/setup.tcl")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--stage", choices=["place", "final"], default="place")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.database} and {args.settings}", flush=True)
@@ -491,7 +501,7 @@ def main():
         sys.exit(0 if passed else 1)
 
     report = Report()
-    run_checks(block, settings, report)
+    run_checks(block, settings, report, args.stage)
     failed = report.failed()
     print(f"check_floorplan {'FAIL' if failed else 'PASS'}: {len(report.results) - len(failed)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
