@@ -19,10 +19,6 @@ export DCR_SDC ?= $(CURDIR)/constraints/dcr_func.sdc
 export DCR_THREADS ?= 8
 export TMPDIR ?= /tmp
 
-# Leave scan_en and scan_mode free in the flow, so that shift paths are
-# timed and repaired at the functional period
-export DCR_SCAN_FREE := 1
-
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit -threads 4
 OPENROAD_PLACE := openroad -no_init -exit -threads $(DCR_THREADS)
@@ -39,17 +35,28 @@ GLOBAL_INPUTS := $(BUILD)/2_4_pdn.odb $(DCR_SDC) $(SETUP) $(FLOW)/place.tcl
 SPARES_INPUTS := $(BUILD)/3_1_global.odb $(SETUP) $(FLOW)/spares.tcl
 RESIZE_INPUTS := $(BUILD)/3_2_spares.odb $(DCR_SDC) $(SETUP) $(FLOW)/resize.tcl
 REPORT_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/report_place.tcl
+STITCH_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/stitch.tcl
+CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl
+HOLD_INPUTS := $(BUILD)/4_1_clock.odb constraints/dcr_shift.sdc $(SETUP) $(FLOW)/hold.tcl
+ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl
+DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
+ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl
+FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/stream.py $(LIB)/picture.py
 
-.PHONY: all synth floorplan place ci-flow signoff clean force
+.PHONY: all synth floorplan place stitch clock route final ci-flow checks signoff clean force
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_4_pdn.odb
 place: $(REPORTS)/place_timing_functional.txt
-ci-flow: place
+clock: $(BUILD)/4_clock.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.gds
+stitch: $(BUILD)/3_stitch.odb
+ci-flow: place stitch
 	@grep -h "^run:" $(LOGS)/*.log | awk '{total += $$2} END {printf "ci-flow: %.0f s in all stages\n", total}'
-	@echo "ci-flow: placement passed its checks"
+	@echo "ci-flow: placement and scan stitching passed their checks"
 
 # The build folder is a link to a cache in a working copy, and a plain
 # folder in a fresh clone
@@ -97,6 +104,27 @@ $(BUILD)/3_place.odb: $(STAMPS)/resize.sum
 $(REPORTS)/place_timing_functional.txt: $(STAMPS)/report.sum
 	$(TIME) $(OPENROAD_PLACE) $(FLOW)/report_place.tcl 2>&1 | tee $(LOGS)/3_4_report.log | $(call show,report|check_\w+)
 
+$(BUILD)/3_stitch.odb: $(STAMPS)/stitch.sum
+	$(TIME) $(OPENROAD) $(FLOW)/stitch.tcl 2>&1 | tee $(LOGS)/3_5_stitch.log | $(call show,stitch)
+
+$(BUILD)/4_1_clock.odb: $(STAMPS)/clock.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/clock.tcl 2>&1 | tee $(LOGS)/4_1_clock.log | $(call show,clock)
+
+$(BUILD)/4_clock.odb: $(STAMPS)/hold.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/hold.tcl 2>&1 | tee $(LOGS)/4_2_hold.log | $(call show,hold)
+
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/route.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log | $(call show,route)
+
+$(BUILD)/5_route.odb: $(STAMPS)/detail.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log | $(call show,detail_route)
+
+$(BUILD)/final.odb: $(STAMPS)/eco.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log | $(call show,eco)
+
+$(BUILD)/final.gds: $(STAMPS)/final.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log | $(call show,final|stream|picture)
+
 # Stage inputs that an earlier stage makes
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v
 $(STAMPS)/pins.sum: $(BUILD)/2_1_floorplan.odb
@@ -106,10 +134,31 @@ $(STAMPS)/global.sum: $(BUILD)/2_4_pdn.odb
 $(STAMPS)/spares.sum: $(BUILD)/3_1_global.odb
 $(STAMPS)/resize.sum: $(BUILD)/3_2_spares.odb
 $(STAMPS)/report.sum: $(BUILD)/3_place.odb
+$(STAMPS)/stitch.sum: $(BUILD)/3_place.odb
+$(STAMPS)/clock.sum: $(BUILD)/3_stitch.odb
+$(STAMPS)/hold.sum: $(BUILD)/4_1_clock.odb
+$(STAMPS)/route.sum: $(BUILD)/4_clock.odb
+$(STAMPS)/detail.sum: $(BUILD)/5_1_global_route.odb
+$(STAMPS)/eco.sum: $(BUILD)/5_route.odb
+$(STAMPS)/final.sum: $(BUILD)/final.odb
 
+# Project checks on the final layout
+checks: $(BUILD)/final.gds
+	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py --netlist $(BUILD)/1_synth.v
+	openroad -python -exit -no_init scripts/check_clock_tree.py $(BUILD)/final.odb
+	openroad -python -exit -no_init scripts/check_spares.py $(BUILD)/final.odb
+	openroad -python -exit -no_init scripts/check_top_metal.py $(BUILD)/final.odb --gds $(BUILD)/final.gds
+	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/final.odb
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt
+
+# Rebuild every stage from the committed files, then judge the result.
+# The sign-off run takes about an hour, so its log goes to a file.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) place
+	$(MAKE) final
+	signoff run signoff/dcr.toml 2>&1 | tee $(LOGS)/signoff.log
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)

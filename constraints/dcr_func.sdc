@@ -22,8 +22,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the test controls at their functional values. The flow sets
-# DCR_SCAN_FREE so that shift paths are timed at this period and get hold repair.
+# Hold the test controls at their functional values. DCR_SCAN_FREE leaves
+# them free, which times the shift paths at this period too.
 if {![info exists ::env(DCR_SCAN_FREE)] || !$::env(DCR_SCAN_FREE)} {
   # Scan shift is off in functional use
   set_case_analysis 0 [get_ports scan_en]

@@ -235,7 +235,7 @@ Eight chains are stitched after placement, ordered by placement: chains 0 to 6 o
 Floorplan
 ---------
 
-The core is 2,400 by 1,600 um (1.5:1, 3.84 mm2). It holds 0.846 mm2 of SRAM and the standard cells at 53% utilization. The first estimate of 0.72 mm2 of cells gave a core of about 2,100 by 1,400 um. The first placement measured 1.02 to 1.05 mm2 of cells with spares, and the tree, hold buffers and the last repair add about 12%, so about 1.18 mm2 of cells at the end. With the SRAMs that is 2.03 mm2, which needs 3.83 mm2 of core at 53%. The outline is fixed at RTL freeze from the measured final cell area.
+The core is 2,370 by 1,580 um (1.5:1, 3.745 mm2). It holds 0.846 mm2 of SRAM and the standard cells at 53% utilization. The first estimate of 0.72 mm2 of cells gave a core of about 2,100 by 1,400 um. The first placement on a larger core measured 1.019 mm2 of cells with spares, and the tree, the hold buffers of both modes, repair and the SRAM pin diodes added about 9%, to 1.115 mm2. With the SRAMs that is 1.961 mm2, which needs 3.745 mm2 of core at 52.5%. The outline is fixed at RTL freeze from the measured final cell area.
 
 ======================  ==============================  ========================================================================================================================================================================================================
 macros                  orientation                     place

@@ -36,3 +36,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - not run
      - 1.045 (71,429 cells)
      - ``place-1.rst``
+   * - place-2 (r2)
+     - uncommitted
+     - placement on 2,340 x 1,560 um
+     - +0.49
+     - 0.0
+     - not run
+     - 934
+     - not run
+     - 1.018 (68,927 cells)
+     - ``place-2.rst``
+   * - place-2 (r5)
+     - uncommitted
+     - clock tree and hold, 2,370 x 1,580 um
+     - +0.23
+     - 0.0
+     - +0.08 (func), +0.08 (shift)
+     - 1 at placement, 20 after the tree
+     - not run
+     - 1.101 (52.1%)
+     - ``place-2.rst``

@@ -1,6 +1,8 @@
 # Cumberland-DCR sign-off
 include = "signoff/dcr.limits.toml"
 design = "design.json"
+# Flat 62,000 cells and eight SRAMs: the tools need longer than their defaults
+patience = 4
 
 [files]
 synth = "build/dcr/1_synth.v"

@@ -40,13 +40,8 @@ proc report_setup {mode} {
   puts "report: $mode worst setup slack [format %.3f [worst_slack -max]] ns, total [format %.1f [total_negative_slack -max]] ns, $failing failing endpoints"
 }
 
-# Time the flow's own setting first, with the test controls free
-report_setup scan_free
-
-# Time again with scan_en and scan_mode at 0, as the functional mode has them
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Time the functional mode, test controls at 0
 report_setup functional
-unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Report area and utilization
 set block [ord::get_db_block]
@@ -71,13 +66,16 @@ puts $channel [format "utilization      %.1f %%" $utilization]
 close $channel
 puts "report: $cell_count cells, [format %.0f $cell_area] um2, utilization [format %.1f $utilization]%"
 
-# Estimate routing congestion with the placement's layer settings. A few
-# rip-up rounds are enough for an estimate and keep the stage short.
-foreach {layer adjustment} $layer_adjustment {
+# Estimate routing congestion with the router's layer settings. The full
+# rip-up rounds count, because with a few the router still runs straight
+# across the line SRAMs instead of around the stack.
+foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_file $report_dir/place_congestion.rpt
-global_route -congestion_iterations 3 -allow_congestion -verbose -congestion_report_file $congestion_file
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+set router_log [utl::teeStringEnd]
 set channel [open $congestion_file]
 set overflow 0
 set tiles 0
@@ -87,6 +85,14 @@ foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
 }
 close $channel
 puts "report: global route overflow $overflow tracks in $tiles congested tiles"
+
+# Keep the router's layer table beside the tile list
+set channel [open $report_dir/place_congestion_summary.txt w]
+set table ""
+regexp {Final congestion report:\n(.*?\nTotal +\d+ +\d+ +[\d.]+% +\d+ / +\d+ / +\d+)} $router_log -> table
+puts $channel $table
+puts $channel "\noverflow $overflow tracks in $tiles congested tiles"
+close $channel
 
 # Draw the placement with klayout, because save_image needs a display
 write_def $build_dir/3_place.def

@@ -8,11 +8,28 @@ set_thread_count $threads
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# Buffer the ports, then repair slew, capacitance and fanout from Liberty
+# Buffer the ports, then repair slew, capacitance and fanout from Liberty.
+# The test controls are freed for this step alone, because repair skips
+# a net held by case analysis and scan_en would keep its 7,000 loads.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "resize: design repaired"
+
+# Repair setup at the slow corner, with the test controls held at 0
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+puts "resize: setup repaired, worst slack [format %.3f [worst_slack -max]] ns"
+
+# Drop the density limits over the line-buffer channels. They only steer
+# the global placer, and the legalizer takes them as hard blockages, which
+# would empty the channels of their logic and spares.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Legalize, spares included. The wide reach lets a cell that the global
 # placer left between the back-to-back line SRAMs find a row.

@@ -62,8 +62,15 @@ set sdc_files [expr {[info exists ::env(DCR_SDC)] ? $::env(DCR_SDC) : "$project_
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {[info exists ::env(DCR_CORE_WIDTH)] ? $::env(DCR_CORE_WIDTH) : 2100.0}]
-set core_height [expr {[info exists ::env(DCR_CORE_HEIGHT)] ? $::env(DCR_CORE_HEIGHT) : 1400.0}]
+
+# Core outline from the measured area. Placement gives 1.02 mm2 of
+# standard cells, spares included, and the tree, hold buffers, diodes and
+# repair add about 9%, so 1.115 mm2 of cells and 0.846 mm2 of SRAM need
+# 3.745 mm2 of core for 52.5%, which is 2,370 x 1,580 um at 1.5:1. The
+# half point under 53% keeps room at the line stack, where a smaller core
+# left the router short of tracks round the SRAMs.
+set core_width 2370.0
+set core_height 1580.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 10.0
@@ -107,6 +114,37 @@ set clock_layers Metal4-Metal5
 # Routing capacity held back on each layer, most on Metal2 and Metal3,
 # which carry the cell pins and the SRAM pin rows
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# Global routing holds back more of Metal2 and Metal3 than the placer sees,
+# which keeps detailed routing off the crowded pin layers
+set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree. Leaves take at most 8 sinks, the Liberty fanout limit, and
+# the SRAM clock pins lead the register mean by 0.9 to 1.2 ns at slow.
+# The tree builder clusters one sink fewer, which leaves room on every
+# leaf for a spare flop.
+set clock_input 3_stitch
+set clock_trunk_layer Metal5
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set clock_sram_buffer sg13g2_buf_8
+set clock_sram_spacing 800.0
+set clock_split_buffer sg13g2_buf_4
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_step 0.12
+set sram_lead 1.05
+set sram_lead_tolerance 0.1
+
+# Hold repair. A 0.03 ns margin at the flow leaves nothing at sign-off.
+set hold_margin 0.08
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8
 
 # Spare cells
 set spare_fraction 0.03

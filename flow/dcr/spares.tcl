@@ -18,7 +18,7 @@ puts "spares: cell area [format %.0f $cell_area] um2, spare budget [format %.0f 
 set segments {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend segments [list [$box xMin] [$box xMax] [$box yMin]]
+  lappend segments [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
 }
 
 # Return the row position nearest to a point, in database units
@@ -28,6 +28,7 @@ proc nearest_site {x y} {
   foreach segment $::segments {
     lassign $segment x0 x1 row_y
     set site_x [expr {min(max($x, $x0), $x1 - 20 * $::dbu)}]
+    set site_x [expr {$x0 + int(($site_x - $x0) / ($::site_width * $::dbu)) * round($::site_width * $::dbu)}]
     set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -177,6 +178,56 @@ for {set group 0} {$group < $group_count} {incr group} {
 
   tie_inputs ${prefix}_low $x $y $low_inputs sg13g2_tielo L_LO
   tie_inputs ${prefix}_high $x $y $high_inputs sg13g2_tiehi L_HI
+}
+
+# Return the row segment that holds a site
+proc row_segment {x y} {
+  foreach segment $::segments {
+    lassign $segment x0 x1 row_y
+    if {$row_y == $y && $x >= $x0 && $x < $x1} {
+      return $segment
+    }
+  }
+  error "spares: no row at [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+}
+
+# Lay each group out side by side in its row, centred on its place, and fix
+# it there. Left loose, the legalizer carried groups up to 250 um out of the
+# crowded line-buffer channels, beyond the reach of their sites.
+set site [expr {round($site_width * $dbu)}]
+set taken {}
+for {set group 0} {$group < $group_count} {incr group} {
+  lassign [lindex $all_places $group] x y
+  set cells {}
+  set width 0
+  foreach inst $spare_cells {
+    if {[string match spare_${group}_* [$inst getName]]} {
+      lappend cells $inst
+      incr width [[$inst getMaster] getWidth]
+    }
+  }
+  lassign [row_segment $x $y] x0 x1 row_y orientation
+  set start [expr {max($x0, min($x - $width / 2, $x1 - $width))}]
+  set start [expr {$x0 + (($start - $x0) / $site) * $site}]
+
+  # Step past a group that already holds this stretch of the row
+  foreach span $taken {
+    lassign $span other_y other_x0 other_x1
+    if {$other_y == $row_y && $start < $other_x1 && $other_x0 < $start + $width} {
+      set start [expr {$x0 + (($other_x1 - $x0 + $site - 1) / $site) * $site}]
+    }
+  }
+  if {$start + $width > $x1} {
+    error "spares: group $group does not fit its row at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
+  lappend taken [list $row_y $start [expr {$start + $width}]]
+
+  foreach inst $cells {
+    $inst setOrient $orientation
+    $inst setLocation $start $row_y
+    $inst setPlacementStatus FIRM
+    incr start [[$inst getMaster] getWidth]
+  }
 }
 
 # Connect supplies, then fix the gates and ties. The flops stay free,

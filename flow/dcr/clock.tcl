@@ -1,0 +1,409 @@
+# dcr clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/load.tcl
+source $flow_root/lib/checks.tcl
+
+open_stage $clock_input
+set_thread_count $threads
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on the Metal5 trunk layer
+set_wire_rc -clock -layer $clock_trunk_layer
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the port net. They get a branch of their own
+# after the tree, so that they can be clocked ahead of the registers.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "clock: [llength $sram_pins] SRAM clock pins held out of the tree"
+
+# Take the spare flops off the tree too. Built in, their groups got leaves
+# of their own far from any register.
+set spare_pins {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    lappend spare_pins [$inst findITerm CLK]
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "clock: [llength $spare_pins] spare flops held out of the tree"
+
+# Build both register trees. Leaves take at most 8 sinks, the fanout limit.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size [expr {$clock_cluster_size - 1}] \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
+puts "clock: trees built"
+
+# Place a new cell at a point in microns. The legalizer finds its row later.
+proc add_cell {name master_name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Return the clock nets, those that a port reaches through buffers and
+# clock gates
+proc clock_nets {port} {
+  set nets [list [[$::block findBTerm $port] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|slgcp|dlygate)} $name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Split a clock net whose loads pass the fanout limit. Loads are cut by
+# position into groups of at most eight, each behind a buffer at its
+# centre, and the driver net is split again if it now has too many.
+proc split_clock_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $::clock_cluster_size} {
+    return 0
+  }
+  set groups [list $loads]
+  set done {}
+  while {[llength $groups] > 0} {
+    set group [lindex $groups end]
+    set groups [lrange $groups 0 end-1]
+    if {[llength $group] <= $::clock_cluster_size} {
+      lappend done $group
+      continue
+    }
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  set added 0
+  foreach group $done {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set name clksplit_$::split_count
+    incr ::split_count
+    set buffer [add_cell $name $::clock_split_buffer [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    incr added
+  }
+  return [expr {$added + [split_clock_net $net]}]
+}
+
+# Return the nets that a port reaches through buffers alone
+proc ungated_nets {port} {
+  set nets [list [[$::block findBTerm $port] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hang each spare flop on the nearest leaf that has room for a load. The
+# leaves were built one short of the fanout limit for this. A gated leaf
+# counts a 50 um penalty, and the revision B flops take ungated leaves only,
+# because the sticky flag they serve must be clocked in every cycle.
+set ungated {}
+foreach net [ungated_nets clk] {
+  dict set ungated [$net getName] 1
+}
+set leaves {}
+foreach net [clock_nets clk] {
+  set points {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    dict set leaves [$net getName] $points
+  }
+}
+set gate_penalty [expr {50 * $dbu}]
+set farthest 0.0
+foreach pin $spare_pins {
+  set inst [$pin getInst]
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  set revision_b [expr {[$block findInst spare_${group}_gate_[llength $spare_gates]] ne "NULL"}]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_cost inf
+  dict for {name points} $leaves {
+    set gated [expr {![dict exists $ungated $name]}]
+    if {$gated && $revision_b} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] > $clock_cluster_size} {
+      continue
+    }
+    foreach {point_x point_y} $points {
+      set cost [expr {abs($point_x - $x) + abs($point_y - $y) + $gated * $gate_penalty}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        set best $net
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no leaf has room for [$inst getName]"
+  }
+  $pin connect $best
+  set farthest [expr {max($farthest, $best_distance / double($dbu))}]
+}
+puts [format "clock: %d spare flops on design leaves, the farthest %.0f um from a pin of its leaf" [llength $spare_pins] $farthest]
+
+# Split the clock nets that the tree builder left over the fanout limit.
+# The root of clk_reg came out with 16 loads.
+set split_count 0
+foreach port {clk clk_reg} {
+  foreach net [clock_nets $port] {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set added [split_clock_net $net]
+    if {$added > 0} {
+      puts "clock: [$net getName] had $loads loads, split behind $added buffers"
+    }
+  }
+}
+
+# Drive each SRAM from a buffer at the port through a chain of repeaters
+# that runs up from the port and then across to the SRAM's clock pins.
+# Every chain has the same number of stages, so that only their wire
+# lengths set the SRAMs apart.
+set port_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [$port_pin xMin]]
+set port_y [expr {[ord::dbu_to_microns [$port_pin yMax]] + 20.0}]
+set sram_root [add_cell clk_sram_root $clock_root_buffer $port_x $port_y]
+[$sram_root findITerm A] connect $clock_net
+set sram_net [odb::dbNet_create $block clk_sram]
+$sram_net setSigType CLOCK
+[$sram_root findITerm X] connect $sram_net
+set by_sram {}
+foreach iterm $sram_pins {
+  dict lappend by_sram [[$iterm getInst] getName] $iterm
+}
+set ends {}
+set stages 1
+dict for {name pins} $by_sram {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+  set macro_box [[[lindex $pins 0] getInst] getBBox]
+  set outside [expr {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -1 : 1}]
+  set x [ord::dbu_to_microns $pin_x]
+  set y [expr {[ord::dbu_to_microns $pin_y] + $outside * ($macro_halo + 8.0)}]
+  dict set ends $name [list $x $y]
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  set stages [expr {max($stages, int(ceil($distance / $clock_sram_spacing)))}]
+}
+set index 0
+dict for {name pins} $by_sram {
+  lassign [dict get $ends $name] x y
+  set rise [expr {abs($y - $port_y)}]
+  set run [expr {abs($x - $port_x)}]
+  set net $sram_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {($rise + $run) * $stage / double($stages)}]
+    if {$along <= $rise} {
+      set stage_x $port_x
+      set stage_y [expr {$port_y + ($y > $port_y ? 1 : -1) * $along}]
+    } else {
+      set stage_x [expr {$port_x + ($x > $port_x ? 1 : -1) * ($along - $rise)}]
+      set stage_y $y
+    }
+    set repeater [add_cell clk_sram_${index}_$stage $clock_sram_buffer $stage_x $stage_y]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_sram_${index}_$stage]
+    $net setSigType CLOCK
+    [$repeater findITerm X] connect $net
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  incr index
+}
+puts "clock: SRAM branch of $index chains, $stages repeaters each"
+
+# Return the mean late arrival at the design registers of clk and the
+# mean late arrival at the SRAM clock pins, at the slow corner
+proc clock_latencies {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_sum 0.0
+  set register_count 0
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+  set sram_sum 0.0
+  foreach iterm $::sram_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sram_sum [expr {$sram_sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [list [expr {$register_sum / $register_count}] [expr {$sram_sum / [llength $::sram_pins]}]]
+}
+
+# Put a chain of delay cells in front of some clock pins
+proc delay_pins {pins count prefix} {
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_$index
+    set cell [add_cell $name $::clock_delay_cell [expr {$x + 5.0 * $index}] $y]
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set net $output
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Set the SRAM lead. The late arrivals carry the 5% derate, so the target
+# is scaled to match. Delay the register branch where the lead is short,
+# and the SRAM branch where it is long.
+set target [expr {1.05 * $sram_lead}]
+set step $clock_delay_step
+set sram_head $sram_root
+lassign [clock_latencies] register_mean sram_mean
+set lead [expr {$register_mean - $sram_mean}]
+for {set round 0} {$round < 6} {incr round} {
+  puts [format "clock: register mean %.3f ns, SRAM mean %.3f ns, lead %.3f ns" $register_mean $sram_mean $lead]
+  set miss [expr {$target - $lead}]
+  if {abs($miss) < $sram_lead_tolerance} {
+    break
+  }
+  set count [expr {max(1, round(abs($miss) / $step))}]
+  if {$miss > 0} {
+    set pins {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm getInst] ne $sram_head && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    delay_pins $pins $count clk_delay_register_$round
+    puts "clock: $count delay cells ahead of the register tree"
+  } else {
+    delay_pins [list [$sram_head findITerm A]] $count clk_delay_sram_$round
+    set sram_head [$block findInst clk_delay_sram_${round}_0]
+    puts "clock: $count delay cells ahead of the SRAM branch"
+  }
+
+  # Learn the step from what the cells did
+  lassign [clock_latencies] register_mean sram_mean
+  set change [expr {abs(($register_mean - $sram_mean) - $lead)}]
+  set step [expr {max(0.05, $change / $count)}]
+  set lead [expr {$register_mean - $sram_mean}]
+}
+set miss [expr {$target - $lead}]
+if {abs($miss) >= $sram_lead_tolerance} {
+  error "clock: SRAM lead [format %.3f $lead] ns missed its target after $round rounds"
+}
+
+# Legalize the new clock cells and put them on the supplies
+detailed_placement
+global_connect
+
+# Read the constraints again with the tree in place, so that the port
+# budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3
+puts "clock: after the tree, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns"
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+puts "clock: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns"
+
+# Legalize the repair cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts "clock: placed, worst setup [format %.3f [worst_slack -max]] ns, total [format %.1f [total_negative_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns"
+
+save_stage 4_1_clock

@@ -1,0 +1,85 @@
+# dcr routed ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/load.tcl
+source $flow_root/lib/checks.tcl
+
+set ::clock_tree_built 1
+open_stage 5_route
+set_thread_count $route_threads
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Time the routed design on its guides
+estimate_parasitics -global_routing
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns"
+
+# Repair what is left, then route again. Cells that the repair leaves
+# alone are locked, so that only new and resized cells move.
+if {$setup < 0.0 || $hold < 0.0} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized"
+
+  # Drop the wires of every net on a changed cell, so that it is routed anew
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+
+  # Route the guides again in full. An incremental pass stops on the few
+  # tracks of overflow at the line channels.
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  estimate_parasitics -global_routing
+  puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns"
+}
+check_antennas -report_file $report_dir/final_antennas.txt
+
+# Write the final views. The database and DEF go out before any
+# extraction, which drops the router's patches.
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "eco: wrote final.odb, final.def and final.v"
