@@ -37,7 +37,7 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 1.045 (71,429 cells)
      - ``place-1.rst``
    * - place-2 (r2)
-     - uncommitted
+     - 9e4c0cc
      - placement on 2,340 x 1,560 um
      - +0.49
      - 0.0
@@ -47,7 +47,7 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 1.018 (68,927 cells)
      - ``place-2.rst``
    * - place-2 (r5)
-     - uncommitted
+     - 9e4c0cc
      - clock tree and hold, 2,370 x 1,580 um
      - +0.23
      - 0.0
