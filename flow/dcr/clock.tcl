@@ -49,6 +49,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 puts "clock: trees built"
 
+# Go back to the platform's wire RC for everything measured from here on.
+# The Metal5 figures read long clock wires up to 0.4 ns faster than the
+# platform RC that the tree check uses, and the balance then missed.
+source $rc_script
+
 # Place a new cell at a point in microns. The legalizer finds its row later.
 proc add_cell {name master_name x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
@@ -172,7 +177,7 @@ foreach net [clock_nets clk] {
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     lappend points $x $y
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
@@ -180,6 +185,57 @@ foreach net [clock_nets clk] {
     dict set leaves [$net getName] $points
   }
 }
+# Give a far spare flop a leaf of its own. Hung on a design leaf, its wire
+# slowed every register there. Its buffer stands beside the nearest leaf
+# buffer whose input net has room, and nearby spares share it.
+proc spare_leaf {x y leaves ungated revision_b} {
+  set reach [expr {$::spare_leaf_reach * $::dbu}]
+  foreach {net owner_x owner_y} $::own_leaf_places {
+    if {[llength [$net getITerms]] <= $::clock_cluster_size &&
+        abs($owner_x - $x) + abs($owner_y - $y) < 2 * $reach} {
+      return $net
+    }
+  }
+  set best ""
+  set best_distance inf
+  dict for {name points} $leaves {
+    if {$revision_b && ![dict exists $ungated $name]} {
+      continue
+    }
+    set leaf [$::block findNet $name]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] > $::clock_cluster_size} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $driver
+    }
+  }
+  lassign [$best getLocation] driver_x driver_y
+  set name clk_spare_leaf_$::own_leaves
+  incr ::own_leaves
+  set buffer [add_cell $name [[$best getMaster] getName] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  lappend ::own_leaf_places $net $x $y
+  return $net
+}
+set own_leaf_places {}
+set own_leaves 0
 set gate_penalty [expr {50 * $dbu}]
 set farthest 0.0
 foreach pin $spare_pins {
@@ -210,10 +266,37 @@ foreach pin $spare_pins {
   if {$best eq ""} {
     error "clock: no leaf has room for [$inst getName]"
   }
+  if {$best_distance > $spare_leaf_reach * $dbu} {
+    set best [spare_leaf $x $y $leaves $ungated $revision_b]
+  } else {
+    set farthest [expr {max($farthest, $best_distance / double($dbu))}]
+  }
   $pin connect $best
-  set farthest [expr {max($farthest, $best_distance / double($dbu))}]
 }
-puts [format "clock: %d spare flops on design leaves, the farthest %.0f um from a pin of its leaf" [llength $spare_pins] $farthest]
+puts [format "clock: %d spare flops on design leaves, the farthest %.0f um from a pin of its leaf, %d spare leaf buffers" [llength $spare_pins] $farthest $own_leaves]
+
+# Pull the first buffer of each gated branch up to its gate. Left at the
+# centre of the branch, it hung up to 300 um of wire on the weak gate cell.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set buffer [[lindex $loads 0] getInst]
+  $buffer setLocation [expr {$x + round(8 * $dbu)}] $y
+  incr pulled
+}
+puts "clock: $pulled branch buffers moved beside their gates"
 
 # Split the clock nets that the tree builder left over the fanout limit.
 # The root of clk_reg came out with 16 loads.
@@ -226,6 +309,212 @@ foreach port {clk clk_reg} {
       puts "clock: [$net getName] had $loads loads, split behind $added buffers"
     }
   }
+}
+
+# Return the gate output or port net above a clock net, through buffers
+proc domain_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Return the nets below a root through buffers alone
+proc buffered_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Collect the register arrivals of clk by leaf net
+proc register_arrivals {} {
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaves {}
+  foreach net [clock_nets clk] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend leaves [$net getName] [pin_arrival $iterm]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Put a chain of delay cells in front of one clock input
+proc delay_input {iterm count} {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_pad_$::pad_count
+    incr ::pad_count
+    set cell [add_cell $name $::clock_delay_cell [expr {$x - 3.0 * ($index + 1)}] $y]
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Move a gate's clock input to an earlier net of the tree above it, the
+# latest one that still arrives in time and has room for a load nearby
+proc retap_gate {iterm early} {
+  set net [$iterm getNet]
+  set wanted [expr {[pin_arrival $iterm] - $early}]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_cost inf
+  foreach candidate [buffered_nets [domain_root $net]] {
+    set driver [driver_of $candidate]
+    if {$candidate eq $net || $driver eq "" || [load_count $candidate] >= $::clock_cluster_size ||
+        ![regexp {sg13g2_buf_(8|16)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [pin_arrival $driver]
+    if {$arrival > $wanted} {
+      continue
+    }
+    set distance inf
+    foreach load [$candidate getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      set distance [expr {min($distance, (abs($load_x - $x) + abs($load_y - $y)) / double($::dbu))}]
+    }
+    if {$distance > $::clock_retap_reach} {
+      continue
+    }
+    set cost [expr {$wanted - $arrival + 0.0005 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+
+# Balance the gated branches and the leaves to the latest registers. The
+# target sits near the top of the spread, because only gates can move
+# earlier. Late gates move up the tree, early gates and leaves get delay
+# cells. Each round measures again against the first target, since the
+# pads themselves move the percentile.
+set pad_count 0
+set step $clock_pad_step
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set leaves [register_arrivals]
+  set all [lsort -real [concat {*}[dict values $leaves]]]
+  if {$round == 0} {
+    set target [lindex $all [expr {int($clock_balance_percentile * [llength $all])}]]
+  }
+  puts [format "clock: balance round %d, target %.3f ns, registers %.3f to %.3f ns" $round $target [lindex $all 0] [lindex $all end]]
+
+  # Group the leaves by gate
+  set domains {}
+  dict for {name arrivals} $leaves {
+    set root [domain_root [$block findNet $name]]
+    dict lappend domains [$root getName] {*}$arrivals
+  }
+
+  # Move or pad the gates
+  set moved 0
+  set padded 0
+  set changed {}
+  dict for {root arrivals} $domains {
+    set driver [driver_of [$block findNet $root]]
+    if {$driver eq "" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm CLK]
+    set miss [expr {[mean $arrivals] - $target}]
+    if {$miss > $clock_balance_window} {
+      if {[retap_gate $input $miss]} {
+        incr moved
+        dict set changed $root 1
+      }
+    } elseif {$miss < -$clock_balance_window} {
+      set count [expr {max(1, round((-$miss - 0.05) / $step))}]
+      delay_input $input $count
+      incr padded $count
+      dict set changed $root 1
+    }
+  }
+
+  # Pad the early leaves of gates left alone
+  dict for {name arrivals} $leaves {
+    set net [$block findNet $name]
+    if {[dict exists $changed [[domain_root $net] getName]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set miss [expr {[mean $arrivals] - $target}]
+    if {$miss < -$clock_balance_window} {
+      set count [expr {max(1, round((-$miss - 0.05) / $step))}]
+      delay_input [[$driver getInst] findITerm A] $count
+      incr padded $count
+    }
+  }
+  puts "clock: $moved gates moved up the tree, $padded delay cells added"
 }
 
 # Drive each SRAM from a buffer at the port through a chain of repeaters
@@ -295,6 +584,7 @@ puts "clock: SRAM branch of $index chains, $stages repeaters each"
 # Return the mean late arrival at the design registers of clk and the
 # mean late arrival at the SRAM clock pins, at the slow corner
 proc clock_latencies {} {
+  detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set register_sum 0.0
@@ -320,14 +610,17 @@ proc clock_latencies {} {
 }
 
 # Put a chain of delay cells in front of some clock pins
-proc delay_pins {pins count prefix} {
+proc delay_pins {pins count prefix {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_delay_cell
+  }
   set net [[lindex $pins 0] getNet]
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   for {set index 0} {$index < $count} {incr index} {
     set name ${prefix}_$index
-    set cell [add_cell $name $::clock_delay_cell [expr {$x + 5.0 * $index}] $y]
+    set cell [add_cell $name $master [expr {$x + 5.0 * $index}] $y]
     set output [odb::dbNet_create $::block $name]
     $output setSigType CLOCK
     [$cell findITerm A] connect $net
@@ -337,6 +630,30 @@ proc delay_pins {pins count prefix} {
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $net
+  }
+}
+
+# Even out the SRAM chains. Their wires run from 0.3 to 2.4 mm, so the
+# early ones get delay cells up to a common arrival. Each is a buf_8 at the
+# pins, about 0.1 ns there.
+for {set round 0} {$round < 2} {incr round} {
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sram_arrivals {}
+  dict for {name pins} $by_sram {
+    dict set sram_arrivals $name [pin_arrival [lindex $pins 0]]
+  }
+  set sram_latest [tcl::mathfunc::max {*}[dict values $sram_arrivals]]
+  set index 0
+  dict for {name pins} $by_sram {
+    set arrival [dict get $sram_arrivals $name]
+    set count [expr {int(($sram_latest - $clock_sram_spread - $arrival) / $clock_sram_pad_step + 0.5)}]
+    puts [format "clock: %s at %.3f ns, %d delay cells" $name $arrival [expr {max(0, $count)}]]
+    if {$count > 0} {
+      delay_pins [dict get $by_sram $name] $count clk_even_sram_${round}_$index $clock_sram_pad_cell
+    }
+    incr index
   }
 }
 

@@ -50,8 +50,12 @@ puts "final: $cell_count cells, [format %.0f $cell_area] um2, utilization [forma
 # because extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+# Time each corner on the one extraction, since the rules file holds a
+# single process corner
 foreach corner $corners {
-  write_spef -corner $corner $build_dir/final_$corner.spef
+  read_spef -corner $corner $build_dir/final.spef
 }
 set timing_file $report_dir/final_timing.txt
 report_worst_slack -max -digits 3 > $timing_file
