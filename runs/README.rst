@@ -56,3 +56,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - not run
      - 1.101 (52.1%)
      - ``place-2.rst``
+   * - route-1 (r5)
+     - 98502ce
+     - detailed route, no ECO
+     - -0.87 (extracted, flow rules)
+     - -0.9
+     - -0.21
+     - 0 after detailed route
+     - 0 router markers, 3 antenna nets
+     - 1.115 (52.5%)
+     - ``route-1.rst``
+   * - clock-1
+     - 98502ce
+     - clock tree on r5's placement
+     - +0.20
+     - 0.0
+     - +0.065
+     - not run
+     - not run
+     - not measured
+     - ``clock-1.rst``
