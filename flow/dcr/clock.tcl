@@ -127,7 +127,7 @@ proc split_clock_net {net} {
     incr ::split_count
     set buffer [add_cell $name $::clock_split_buffer [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     foreach load $group {
@@ -228,7 +228,7 @@ proc spare_leaf {x y leaves ungated revision_b} {
   incr ::own_leaves
   set buffer [add_cell $name [[$best getMaster] getName] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   lappend ::own_leaf_places $net $x $y
@@ -401,7 +401,7 @@ proc delay_input {iterm count} {
     set name clk_pad_$::pad_count
     incr ::pad_count
     set cell [add_cell $name $::clock_delay_cell [expr {$x - 3.0 * ($index + 1)}] $y]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
@@ -570,7 +570,7 @@ dict for {name pins} $by_sram {
     }
     set repeater [add_cell clk_sram_${index}_$stage $clock_sram_buffer $stage_x $stage_y]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_sram_${index}_$stage]
+    set net [odb::dbNet_create $block clk_sram_${index}_${stage}_net]
     $net setSigType CLOCK
     [$repeater findITerm X] connect $net
   }
@@ -621,7 +621,7 @@ proc delay_pins {pins count prefix {master ""}} {
   for {set index 0} {$index < $count} {incr index} {
     set name ${prefix}_$index
     set cell [add_cell $name $master [expr {$x + 5.0 * $index}] $y]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
