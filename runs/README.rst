@@ -63,7 +63,7 @@ Each row is one run of the flow on the full-size design. The records beside this
      - -0.9
      - -0.21
      - 0 after detailed route
-     - 0 router markers, 3 antenna nets
+     - 0 (DRC and router), 3 antenna nets
      - 1.115 (52.5%)
      - ``route-1.rst``
    * - clock-1

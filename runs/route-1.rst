@@ -25,6 +25,6 @@ Extraction with the flow's rules (``final.tcl``, an estimate, not the sign-off e
 
 The one setup miss is ``pix_eof`` to the ``pix_ready`` register, whose routed wire from the west pin is longer than the placement estimate. The hold misses are the line-buffer write data from ``u_pix_in.beat_data`` into the SRAMs' data pins, the SRAM input hold of DR-11. Both are what the ECO stage repairs.
 
-A partial sign-off run on this layout (``signoff run --only placement,macros,grid,routing,antenna,drc,lvs,structure``) passed placement, macros, grid, routing (no marker, open or short) and LVS (the SRAMs as the kit's black boxes). Antenna found three nets over the ratio of 200 (206, 317 and 315). Structure could not read the written netlist, because the clock stage had given some added cells and their output nets the same name. The clock stage now names such nets with a ``_net`` suffix. This run used the clock stage from before that change and from before the balancing of ``runs/clock-1.rst``.
+A partial sign-off run on this layout (``signoff run --only placement,macros,grid,routing,antenna,drc,lvs,structure``) passed placement, macros, grid, routing (no marker, open or short), DRC (the kit's main and extra rules, 2,043 s, no marker; density not checked) and LVS (the SRAMs as the kit's black boxes). Antenna found three nets over the ratio of 200 (206, 317 and 315). Structure could not read the written netlist, because the clock stage had given some added cells and their output nets the same name. The clock stage now names such nets with a ``_net`` suffix. This run used the clock stage from before that change and from before the balancing of ``runs/clock-1.rst``.
 
 Not run: the ECO, the whole sign-off run, extracted timing at sign-off, power and IR drop.
