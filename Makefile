@@ -40,10 +40,11 @@ CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl
 HOLD_INPUTS := $(BUILD)/4_1_clock.odb constraints/dcr_shift.sdc $(SETUP) $(FLOW)/hold.tcl
 ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl
 DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl
+ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/stream.py $(LIB)/picture.py
+VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final ci-flow checks signoff clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff clean force
 
 all: place
 
@@ -53,6 +54,7 @@ place: $(REPORTS)/place_timing_functional.txt
 clock: $(BUILD)/4_clock.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/final.gds
+views: $(BUILD)/views/dcr_top.lef
 stitch: $(BUILD)/3_stitch.odb
 ci-flow: place stitch
 	@grep -h "^run:" $(LOGS)/*.log | awk '{total += $$2} END {printf "ci-flow: %.0f s in all stages\n", total}'
@@ -125,6 +127,12 @@ $(BUILD)/final.odb: $(STAMPS)/eco.sum
 $(BUILD)/final.gds: $(STAMPS)/final.sum
 	$(TIME) $(OPENROAD_PLACE) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log | $(call show,final|stream|picture)
 
+# Hand-off views, each corner's Liberty in a session of its own
+$(BUILD)/views/dcr_top.lef: $(STAMPS)/views.sum
+	for view in slow typ fast layout; do \
+	  DCR_VIEW=$$view $(TIME) openroad -no_init -exit -threads 1 $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/6_3_views_$$view.log | $(call show,views); \
+	done
+
 # Stage inputs that an earlier stage makes
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v
 $(STAMPS)/pins.sum: $(BUILD)/2_1_floorplan.odb
@@ -141,24 +149,53 @@ $(STAMPS)/route.sum: $(BUILD)/4_clock.odb
 $(STAMPS)/detail.sum: $(BUILD)/5_1_global_route.odb
 $(STAMPS)/eco.sum: $(BUILD)/5_route.odb
 $(STAMPS)/final.sum: $(BUILD)/final.odb
+$(STAMPS)/views.sum: $(BUILD)/final.gds
 
-# Project checks on the final layout
-checks: $(BUILD)/final.gds
+# Project checks on the final layout. The clock check reads the sign-off
+# run's extraction, so it follows that run.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+CHECKS := check-xrtl check-xsynth check-xfinal check-clock check-spares check-top-metal check-floorplan check-scan
+
+checks: $(CHECKS)
+
+check-xrtl:
 	python3 scripts/reset_xcheck.py
+
+check-xsynth:
 	python3 scripts/reset_xcheck.py --netlist $(BUILD)/1_synth.v
-	openroad -python -exit -no_init scripts/check_clock_tree.py $(BUILD)/final.odb
+
+check-xfinal:
+	python3 scripts/reset_xcheck.py --netlist $(BUILD)/final.v
+
+check-clock:
+	openroad -python -exit -no_init scripts/check_clock_tree.py $(BUILD)/final.odb \
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef
+
+check-spares:
 	openroad -python -exit -no_init scripts/check_spares.py $(BUILD)/final.odb
+
+check-top-metal:
 	openroad -python -exit -no_init scripts/check_top_metal.py $(BUILD)/final.odb --gds $(BUILD)/final.gds
-	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/final.odb
+
+check-floorplan:
+	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/final.odb --stage final
+
+check-scan:
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt
 
+.PHONY: $(CHECKS)
+
 # Rebuild every stage from the committed files, then judge the result.
-# The sign-off run takes about an hour, so its log goes to a file.
+# The sign-off run takes over an hour, so its log goes to a file. The
+# project checks run whatever its verdict, and every one of them runs
+# even when another fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final
-	signoff run signoff/dcr.toml 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) checks
+	$(MAKE) final views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) -k checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

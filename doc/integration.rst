@@ -37,3 +37,18 @@ Timing views and constraints
 ``constraints/dcr_func.sdc`` and ``constraints/dcr_shift.sdc`` are the block's constraints by mode. Port delays count from the mean clock arrival at the block's registers. The only exceptions are the bounds on the register crossing and on the two reset inputs, and each carries its reason in the file.
 
 The register port uses a four-phase handshake that tolerates any clock ratio. The interface description gives its rules.
+
+``make views`` writes the hand-off views of the routed block into ``build/dcr/views``:
+
+==========================  ====================================================================
+file                        contents
+==========================  ====================================================================
+``dcr_top.gds``             the layout, SRAMs and cells included
+``dcr_top.lef``             the abstract, with pins and the blocked layers
+``dcr_top.v``               the final netlist
+``dcr_top.spef``            the extracted wires (the flow's extraction rules)
+``dcr_top.sdc``             the functional constraints as the flow read them
+``dcr_top_<corner>.lib``    a timing model for each of the slow, typ and fast corners
+==========================  ====================================================================
+
+Each timing model is written in a session that loads its corner alone, and from constraints without the input driving cells, so that no driver delay is counted into the block's arcs. Use your own drivers at the top.

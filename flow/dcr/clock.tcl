@@ -497,7 +497,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
   }
 
-  # Pad the early leaves of gates left alone
+  # Move up or pad the leaves of gates left alone
   dict for {name arrivals} $leaves {
     set net [$block findNet $name]
     if {[dict exists $changed [[domain_root $net] getName]]} {
@@ -508,13 +508,17 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       continue
     }
     set miss [expr {[mean $arrivals] - $target}]
-    if {$miss < -$clock_balance_window} {
+    if {$miss > $clock_balance_window} {
+      if {[retap_gate [[$driver getInst] findITerm A] $miss]} {
+        incr moved
+      }
+    } elseif {$miss < -$clock_balance_window} {
       set count [expr {max(1, round((-$miss - 0.05) / $step))}]
       delay_input [[$driver getInst] findITerm A] $count
       incr padded $count
     }
   }
-  puts "clock: $moved gates moved up the tree, $padded delay cells added"
+  puts "clock: $moved gates and leaves moved up the tree, $padded delay cells added"
 }
 
 # Drive each SRAM from a buffer at the port through a chain of repeaters

@@ -13,11 +13,19 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Time the routed design on its guides
+# Time the routed design on its extracted wires. New and resized cells
+# get wires estimated from the guides.
+set ::env(DCR_EXTRACT_STAGE) 5_route
+exec openroad -no_init -exit -threads $threads $flow_root/dcr/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -global_routing
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns"
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $report_dir/eco_timing_before.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/eco_timing_before.txt
 
 # Repair what is left, then route again. Cells that the repair leaves
 # alone are locked, so that only new and resized cells move.
@@ -29,7 +37,7 @@ if {$setup < 0.0 || $hold < 0.0} {
   }
   remove_fillers
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -70,10 +78,17 @@ if {$setup < 0.0 || $hold < 0.0} {
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
+
+  # Repair the antennas that the new wires made, up to three rounds
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   filler_placement $fill_cells
   global_connect
   estimate_parasitics -global_routing
-  puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns"
+  puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns (guides)"
 }
 check_antennas -report_file $report_dir/final_antennas.txt
 

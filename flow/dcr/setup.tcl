@@ -129,7 +129,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 200
+set clock_buffer_distance 600
 set clock_sram_buffer sg13g2_buf_8
 set clock_sram_spacing 800.0
 set clock_split_buffer sg13g2_buf_16
@@ -144,7 +144,7 @@ set spare_leaf_reach 60.0
 set clock_pad_step 0.1
 set clock_balance_rounds 2
 set clock_balance_window 0.12
-set clock_balance_percentile 0.9
+set clock_balance_percentile 0.75
 set clock_retap_reach 250.0
 set clock_sram_spread 0.08
 set clock_sram_pad_cell sg13g2_buf_8
