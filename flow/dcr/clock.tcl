@@ -411,51 +411,47 @@ proc delay_input {iterm count} {
   $iterm connect $net
 }
 
-# Move a gate's clock input to an earlier net of the tree above it, the
-# latest one that still arrives in time and has room for a load nearby
-proc retap_gate {iterm early} {
-  set net [$iterm getNet]
-  set wanted [expr {[pin_arrival $iterm] - $early}]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_cost inf
-  foreach candidate [buffered_nets [domain_root $net]] {
-    set driver [driver_of $candidate]
-    if {$candidate eq $net || $driver eq "" || [load_count $candidate] >= $::clock_cluster_size ||
-        ![regexp {sg13g2_buf_(8|16)} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set arrival [pin_arrival $driver]
-    if {$arrival > $wanted} {
-      continue
-    }
-    set distance inf
-    foreach load [$candidate getITerms] {
-      lassign [$load getAvgXY] found load_x load_y
-      set distance [expr {min($distance, (abs($load_x - $x) + abs($load_y - $y)) / double($::dbu))}]
-    }
-    if {$distance > $::clock_retap_reach} {
-      continue
-    }
-    set cost [expr {$wanted - $arrival + 0.0005 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
+# Return 1 when a clock net also feeds further clock buffers or gates
+proc feeds_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
     }
   }
-  if {$best eq ""} {
-    return 0
-  }
-  $iterm disconnect
-  $iterm connect $best
-  return 1
+  return 0
 }
 
-# Balance the gated branches and the leaves to the latest registers. The
-# target sits near the top of the spread, because only gates can move
-# earlier. Late gates move up the tree, early gates and leaves get delay
-# cells. Each round measures again against the first target, since the
-# pads themselves move the percentile.
+# Put a chain of delay cells in front of some clock pins
+proc delay_pins {pins count prefix {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_delay_cell
+  }
+  set net [[lindex $pins 0] getNet]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_$index
+    set cell [add_cell $name $master [expr {$x + 5.0 * $index}] $y]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set net $output
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Balance the gated branches and the leaves up to a target near the latest
+# registers, with delay cells alone. Moving a branch up the tree loaded the
+# nets above it and made other branches later. A gated branch is padded by
+# its latest register, so that none passes the target, and its early leaves
+# get the rest in the next round. A net that also feeds further buffers
+# keeps its timing, and only its own early registers are padded, since a
+# pad there delayed whole subtrees that were already late.
 set pad_count 0
 set step $clock_pad_step
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
@@ -473,8 +469,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     dict lappend domains [$root getName] {*}$arrivals
   }
 
-  # Move or pad the gates
-  set moved 0
+  # Pad the early gates
   set padded 0
   set changed {}
   dict for {root arrivals} $domains {
@@ -482,22 +477,16 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     if {$driver eq "" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set input [[$driver getInst] findITerm CLK]
-    set miss [expr {[mean $arrivals] - $target}]
-    if {$miss > $clock_balance_window} {
-      if {[retap_gate $input $miss]} {
-        incr moved
-        dict set changed $root 1
-      }
-    } elseif {$miss < -$clock_balance_window} {
-      set count [expr {max(1, round((-$miss - 0.05) / $step))}]
-      delay_input $input $count
+    set miss [expr {[tcl::mathfunc::max {*}$arrivals] - $target}]
+    if {$miss < -$clock_balance_window} {
+      set count [expr {max(1, int((-$miss - 0.03) / $step))}]
+      delay_input [[$driver getInst] findITerm CLK] $count
       incr padded $count
       dict set changed $root 1
     }
   }
 
-  # Move up or pad the leaves of gates left alone
+  # Pad the early leaves of gates left alone
   dict for {name arrivals} $leaves {
     set net [$block findNet $name]
     if {[dict exists $changed [[domain_root $net] getName]]} {
@@ -508,17 +497,26 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       continue
     }
     set miss [expr {[mean $arrivals] - $target}]
-    if {$miss > $clock_balance_window} {
-      if {[retap_gate [[$driver getInst] findITerm A] $miss]} {
-        incr moved
-      }
-    } elseif {$miss < -$clock_balance_window} {
-      set count [expr {max(1, round((-$miss - 0.05) / $step))}]
-      delay_input [[$driver getInst] findITerm A] $count
-      incr padded $count
+    if {$miss >= -$clock_balance_window} {
+      continue
     }
+    set count [expr {max(1, int((-$miss - 0.03) / $step))}]
+    if {[feeds_tree $net]} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+          lappend pins $iterm
+        }
+      }
+      delay_pins $pins $count clk_direct_$pad_count
+      incr pad_count
+    } else {
+      delay_input [[$driver getInst] findITerm A] $count
+    }
+    incr padded $count
   }
-  puts "clock: $moved gates and leaves moved up the tree, $padded delay cells added"
+  puts "clock: $padded delay cells added"
 }
 
 # Drive each SRAM from a buffer at the port through a chain of repeaters
@@ -613,30 +611,6 @@ proc clock_latencies {} {
   return [list [expr {$register_sum / $register_count}] [expr {$sram_sum / [llength $::sram_pins]}]]
 }
 
-# Put a chain of delay cells in front of some clock pins
-proc delay_pins {pins count prefix {master ""}} {
-  if {$master eq ""} {
-    set master $::clock_delay_cell
-  }
-  set net [[lindex $pins 0] getNet]
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  for {set index 0} {$index < $count} {incr index} {
-    set name ${prefix}_$index
-    set cell [add_cell $name $master [expr {$x + 5.0 * $index}] $y]
-    set output [odb::dbNet_create $::block ${name}_net]
-    $output setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $output
-    set net $output
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 # Even out the SRAM chains. Their wires run from 0.3 to 2.4 mm, so the
 # early ones get delay cells up to a common arrival. Each is a buf_8 at the
 # pins, about 0.1 ns there.
@@ -683,10 +657,10 @@ for {set round 0} {$round < 6} {incr round} {
         lappend pins $iterm
       }
     }
-    delay_pins $pins $count clk_delay_register_$round
+    delay_pins $pins $count clk_delay_register_$round $clock_lead_cell
     puts "clock: $count delay cells ahead of the register tree"
   } else {
-    delay_pins [list [$sram_head findITerm A]] $count clk_delay_sram_$round
+    delay_pins [list [$sram_head findITerm A]] $count clk_delay_sram_$round $clock_lead_cell
     set sram_head [$block findInst clk_delay_sram_${round}_0]
     puts "clock: $count delay cells ahead of the SRAM branch"
   }

@@ -134,22 +134,22 @@ set clock_sram_buffer sg13g2_buf_8
 set clock_sram_spacing 800.0
 set clock_split_buffer sg13g2_buf_16
 set clock_delay_cell sg13g2_buf_2
-set clock_delay_step 0.22
+set clock_delay_step 0.12
+set clock_lead_cell sg13g2_buf_8
 
 # Tree balance. A spare flop farther than the reach from its leaf gets a
 # leaf buffer of its own. Branches and leaves outside the window round the
-# target get delay cells or move up the tree, and the SRAM chains are
+# target get delay cells, and the SRAM chains are
 # padded to within the spread of the latest.
 set spare_leaf_reach 60.0
-set clock_pad_step 0.1
-set clock_balance_rounds 2
-set clock_balance_window 0.12
-set clock_balance_percentile 0.75
-set clock_retap_reach 250.0
+set clock_pad_step 0.13
+set clock_balance_rounds 3
+set clock_balance_window 0.1
+set clock_balance_percentile 0.995
 set clock_sram_spread 0.08
 set clock_sram_pad_cell sg13g2_buf_8
 set clock_sram_pad_step 0.12
-set sram_lead 1.05
+set sram_lead 1.08
 set sram_lead_tolerance 0.05
 
 # Hold repair. A 0.03 ns margin at the flow leaves nothing at sign-off.
