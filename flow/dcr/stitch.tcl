@@ -94,36 +94,52 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $::dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $::dbu)}]]
 }
 
-# Order units in a serpentine over vertical strips, up the first strip and
-# down the next. Strips sqrt(3 A / N) wide give the shortest such tour for
-# N cells spread evenly over a free area A.
-proc serpentine {units strip} {
+# Order units in a serpentine, up the first strip and down the next. Strips
+# sqrt(3 A / N) wide give the shortest such tour for N cells spread evenly
+# over a free area A. Over the line-buffer stack on the west edge the
+# strips run along the channels, so that a chain crosses each SRAM once
+# instead of once per strip. Each crossing detours round the stack's east
+# end and crowded the channel mouths. The rest of the core follows in
+# upright strips from the top.
+proc serpentine {units strip west_edge} {
   set keyed {}
   foreach unit $units {
     lassign [centre [lindex $unit 0]] x y
-    set column [expr {int($x / $strip)}]
-    set height [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $height $unit]
+    if {$x < $west_edge} {
+      set band [expr {int($y / $strip)}]
+      lappend keyed [list 0 $band [expr {$band % 2 ? -$x : $x}] $unit]
+    } else {
+      set band [expr {int(($x - $west_edge) / $strip)}]
+      lappend keyed [list 1 $band [expr {$band % 2 ? $y : -$y}] $unit]
+    }
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
+}
+
+# Find the east edge of the line-buffer stack
+set west_edge 0.0
+dict for {key inst} [sram_instances] {
+  if {[string match line* $key]} {
+    set west_edge [expr {max($west_edge, [[$inst getBBox] xMax] / double($dbu) + $macro_halo)}]
+  }
 }
 
 set core [$block getCoreArea]
 set free_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu) - [placed_area 1]}]
 set flop_count [llength [dict get $domains clk]]
 set strip [expr {sqrt(3.0 * $free_area / $flop_count)}]
-puts "stitch: serpentine strips [format %.1f $strip] um wide"
+puts "stitch: serpentine strips [format %.1f $strip] um wide, along the channels west of [format %.1f $west_edge] um"
 
 # Cut the clk order into seven chains of equal length, keeping units whole
 set clk_chains 7
 set chains {}
 set chain {}
 set placed 0
-foreach unit [serpentine [dict get $units clk] $strip] {
+foreach unit [serpentine [dict get $units clk] $strip $west_edge] {
   lappend chain {*}$unit
   incr placed [llength $unit]
   if {$placed >= round(([llength $chains] + 1) * $flop_count / double($clk_chains))} {
@@ -137,7 +153,7 @@ if {[llength $chains] != $clk_chains} {
 
 # Put every clk_reg flop on chain 7
 set chain {}
-foreach unit [serpentine [dict get $units clk_reg] $strip] {
+foreach unit [serpentine [dict get $units clk_reg] $strip $west_edge] {
   lappend chain {*}$unit
 }
 lappend chains $chain
