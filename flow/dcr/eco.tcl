@@ -13,11 +13,11 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Time the routed design on its extracted wires. New and resized cells
-# get wires estimated from the guides.
+# Time the routed design on its extracted wires. On a routed database the
+# repair takes these for untouched nets and estimates changed nets from
+# their guides. An estimate run first clashes with the SPEF (EST-0104).
 set ::env(DCR_EXTRACT_STAGE) 5_route
 exec openroad -no_init -exit -threads $threads $flow_root/dcr/extract.tcl >@ stdout 2>@ stderr
-estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
