@@ -33,7 +33,14 @@ foreach unit [read_list "select -list-mod $design/c:* %M"] {
   setattr -mod -set keep_hierarchy 1 $unit
 }
 flatten
-synth -top $design -hieropt -noabc -run :fine
+
+# Keep each state machine in its RTL coding. One-hot recoding gave the new
+# state bits the RTL's state names, and the comparison with the RTL then
+# paired them with the wrong bits.
+yosys proc
+opt -nodffe -nosdff
+fsm -norecode
+synth -top $design -hieropt -noabc -nofsm -run :fine
 
 # Map memories, arithmetic and gates
 synth -top $design -noabc -run fine:check
