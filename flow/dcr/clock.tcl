@@ -85,6 +85,50 @@ proc clock_nets {port} {
   return $found
 }
 
+# Cut a list of loads, each given as {iterm x y}, into groups that lie
+# within a reach of their first load
+proc near_groups {loads reach} {
+  set groups {}
+  while {[llength $loads] > 0} {
+    lassign [lindex $loads 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Move a group of loads, each given as {iterm x y}, behind a new buffer
+# at their centre
+proc buffer_loads {net group name} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set buffer [add_cell $name $::clock_split_buffer [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach load $group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+}
+
 # Split a clock net whose loads pass the fanout limit. Loads are cut by
 # position into groups of at most eight, each behind a buffer at its
 # centre, and the driver net is split again if it now has too many.
@@ -117,25 +161,8 @@ proc split_clock_net {net} {
   }
   set added 0
   foreach group $done {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set name clksplit_$::split_count
+    buffer_loads $net $group clksplit_$::split_count
     incr ::split_count
-    set buffer [add_cell $name $::clock_split_buffer [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-    set output [odb::dbNet_create $::block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
     incr added
   }
   return [expr {$added + [split_clock_net $net]}]
@@ -162,10 +189,70 @@ proc ungated_nets {port} {
   return $found
 }
 
-# Hang each spare flop on the nearest leaf that has room for a load. The
-# leaves were built one short of the fanout limit for this. A gated leaf
-# counts a 50 um penalty, and the revision B flops take ungated leaves only,
-# because the sticky flag they serve must be clocked in every cycle.
+# Return 1 when a clock net also feeds further clock buffers or gates
+proc feeds_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put a buffer in front of each far group of registers on a leaf net. The
+# tree builder left some leaves running 500 um or more to a few registers,
+# such as a gated line-buffer branch whose registers sit in two channels,
+# and their clock pins broke sign-off's clock slew limit. Nets that feed
+# further buffers are left alone, because a stage added there made whole
+# subtrees later.
+proc split_long_net {net} {
+  if {[feeds_tree $net]} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach [expr {$::clock_long_reach * $::dbu}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  set added 0
+  set far [lsort -real -decreasing -index 3 $far]
+  foreach group [near_groups $far [expr {$::clock_long_group * $::dbu}]] {
+    buffer_loads $net $group clklong_$::long_count
+    incr ::long_count
+    incr added
+  }
+  return $added
+}
+
+set long_count 0
+set long_added 0
+foreach net [clock_nets clk] {
+  incr long_added [split_long_net $net]
+}
+puts "clock: $long_added buffers in front of far load groups"
+
+# Hang each spare flop on the nearest design leaf that has room for a
+# load. The leaves were built one short of the fanout limit for this. A
+# gated leaf counts a 50 um penalty, and the revision B flops take ungated
+# leaves only, because the sticky flag they serve must be clocked in every
+# cycle. No leaf of spares alone is built.
 set ungated {}
 foreach net [ungated_nets clk] {
   dict set ungated [$net getName] 1
@@ -185,57 +272,6 @@ foreach net [clock_nets clk] {
     dict set leaves [$net getName] $points
   }
 }
-# Give a far spare flop a leaf of its own. Hung on a design leaf, its wire
-# slowed every register there. Its buffer stands beside the nearest leaf
-# buffer whose input net has room, and nearby spares share it.
-proc spare_leaf {x y leaves ungated revision_b} {
-  set reach [expr {$::spare_leaf_reach * $::dbu}]
-  foreach {net owner_x owner_y} $::own_leaf_places {
-    if {[llength [$net getITerms]] <= $::clock_cluster_size &&
-        abs($owner_x - $x) + abs($owner_y - $y) < 2 * $reach} {
-      return $net
-    }
-  }
-  set best ""
-  set best_distance inf
-  dict for {name points} $leaves {
-    if {$revision_b && ![dict exists $ungated $name]} {
-      continue
-    }
-    set leaf [$::block findNet $name]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    if {[llength [$parent getITerms]] > $::clock_cluster_size} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $driver
-    }
-  }
-  lassign [$best getLocation] driver_x driver_y
-  set name clk_spare_leaf_$::own_leaves
-  incr ::own_leaves
-  set buffer [add_cell $name [[$best getMaster] getName] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  lappend ::own_leaf_places $net $x $y
-  return $net
-}
-set own_leaf_places {}
-set own_leaves 0
 set gate_penalty [expr {50 * $dbu}]
 set farthest 0.0
 foreach pin $spare_pins {
@@ -266,14 +302,10 @@ foreach pin $spare_pins {
   if {$best eq ""} {
     error "clock: no leaf has room for [$inst getName]"
   }
-  if {$best_distance > $spare_leaf_reach * $dbu} {
-    set best [spare_leaf $x $y $leaves $ungated $revision_b]
-  } else {
-    set farthest [expr {max($farthest, $best_distance / double($dbu))}]
-  }
+  set farthest [expr {max($farthest, $best_distance / double($dbu))}]
   $pin connect $best
 }
-puts [format "clock: %d spare flops on design leaves, the farthest %.0f um from a pin of its leaf, %d spare leaf buffers" [llength $spare_pins] $farthest $own_leaves]
+puts [format "clock: %d spare flops on design leaves, the farthest %.0f um from a pin of its leaf" [llength $spare_pins] $farthest]
 
 # Pull the first buffer of each gated branch up to its gate. Left at the
 # centre of the branch, it hung up to 300 um of wire on the weak gate cell.
@@ -411,16 +443,6 @@ proc delay_input {iterm count} {
   $iterm connect $net
 }
 
-# Return 1 when a clock net also feeds further clock buffers or gates
-proc feeds_tree {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Put a chain of delay cells in front of some clock pins
 proc delay_pins {pins count prefix {master ""}} {
   if {$master eq ""} {
@@ -506,11 +528,17 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
             [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-          lappend pins $iterm
+          lassign [$iterm getAvgXY] found x y
+          lappend pins [list $iterm $x $y]
         }
       }
-      delay_pins $pins $count clk_direct_$pad_count
-      incr pad_count
+
+      # Pad each group of nearby registers at its own place. One pad chain
+      # for registers 700 um apart drove the whole span from a buf_2.
+      foreach group [near_groups $pins [expr {$clock_cluster_diameter * $dbu}]] {
+        delay_pins [lmap pin $group {lindex $pin 0}] $count clk_direct_$pad_count
+        incr pad_count
+      }
     } else {
       delay_input [[$driver getInst] findITerm A] $count
     }

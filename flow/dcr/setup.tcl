@@ -133,15 +133,15 @@ set clock_buffer_distance 600
 set clock_sram_buffer sg13g2_buf_8
 set clock_sram_spacing 800.0
 set clock_split_buffer sg13g2_buf_16
+set clock_long_reach 450.0
+set clock_long_group 150.0
 set clock_delay_cell sg13g2_buf_2
 set clock_delay_step 0.12
 set clock_lead_cell sg13g2_buf_8
 
-# Tree balance. A spare flop farther than the reach from its leaf gets a
-# leaf buffer of its own. Branches and leaves outside the window round the
-# target get delay cells, and the SRAM chains are
-# padded to within the spread of the latest.
-set spare_leaf_reach 60.0
+# Tree balance. Branches and leaves outside the window round the target
+# get delay cells, and the SRAM chains are padded to within the spread of
+# the latest.
 set clock_pad_step 0.13
 set clock_balance_rounds 3
 set clock_balance_window 0.1
@@ -165,5 +165,6 @@ set spare_fraction 0.03
 set spare_reach 100.0
 set spare_gates {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1}
 set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_neighbours 16
 set spare_revb_gates {sg13g2_xnor2_1 sg13g2_xnor2_1}
 set spare_revb_flops 2

@@ -113,13 +113,47 @@ proc spare_total {} {
   }
   return $total
 }
+# Give flops only to groups with design registers around them, so that
+# every spare flop finds a clock leaf nearby. Flops in the empty corners
+# hung up to 480 um from their leaf and slowed its clock edge.
+set bin [expr {50.0 * $dbu}]
+array set register_bins {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set key [expr {int($x / $bin)}],[expr {int($y / $bin)}]
+    if {[info exists register_bins($key)]} {
+      incr register_bins($key)
+    } else {
+      set register_bins($key) 1
+    }
+  }
+}
+set flop_groups {}
+for {set group 0} {$group < [llength $places]} {incr group} {
+  lassign [lindex $places $group] x y
+  set column [expr {int($x / $bin)}]
+  set row [expr {int($y / $bin)}]
+  set registers 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {[info exists register_bins($key)]} {
+        incr registers $register_bins($key)
+      }
+    }
+  }
+  if {$registers >= $spare_flop_neighbours} {
+    lappend flop_groups $group
+  }
+}
 set added 0
 while {[spare_total] < $budget} {
-  set group [expr {int(fmod($added * 0.6180339887, 1.0) * [llength $places])}]
+  set group [lindex $flop_groups [expr {int(fmod($added * 0.6180339887, 1.0) * [llength $flop_groups])}]]
   incr group_flops($group)
   incr added
 }
-puts "spares: [llength $places] groups on the grid, [llength $revision_b_places] for revision B, $added flops spread over them"
+puts "spares: [llength $places] groups on the grid, [llength $revision_b_places] for revision B, $added flops spread over the [llength $flop_groups] groups among registers"
 
 # Create one cell of a group at its place
 proc add_spare {name master_name x y} {
