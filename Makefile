@@ -40,8 +40,8 @@ CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl
 HOLD_INPUTS := $(BUILD)/4_1_clock.odb constraints/dcr_shift.sdc $(SETUP) $(FLOW)/hold.tcl
 ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl
 DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl
-FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/stream.py $(LIB)/picture.py
+ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
 .PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff clean force
@@ -169,7 +169,7 @@ check-xfinal:
 
 check-clock:
 	openroad -python -exit -no_init scripts/check_clock_tree.py $(BUILD)/final.odb \
-	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 check-spares:
 	openroad -python -exit -no_init scripts/check_spares.py $(BUILD)/final.odb

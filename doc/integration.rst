@@ -8,14 +8,14 @@ Placement on the chip
 
 The block's outline is a rectangle of about 1.5:1. Its pins sit on four edges by function, so that the block can face its neighbours directly.
 
-======  ==========================================================  =================================
-edge    pins                                                        neighbour
-======  ==========================================================  =================================
-west    ``pix_*``, in the mouth of the lower line-buffer channel    the image pipeline
-east    ``res_*``, centred                                          the result consumer
-north   ``clk_reg``, ``rst_reg_n``, ``reg_*``, at the east end      the register bus bridge
-south   ``clk`` (middle), ``rst_n``, ``scan_*``                     clock generator and test control
-======  ==========================================================  =================================
+=====  ========================================================  ================================
+edge   pins                                                      neighbour
+=====  ========================================================  ================================
+west   ``pix_*``, in the mouth of the lower line-buffer channel  the image pipeline
+east   ``res_*``, centred                                        the result consumer
+north  ``clk_reg``, ``rst_reg_n``, ``reg_*``, at the east end    the register bus bridge
+south  ``clk`` (middle), ``rst_n``, ``scan_*``                   clock generator and test control
+=====  ========================================================  ================================
 
 The image pipeline is a reused hard block with unregistered ports, so the pixel ports have the tightest budget (5.53 ns of 8.51 ns is used outside). Keep the route from its pins to the west edge short.
 
@@ -40,15 +40,15 @@ The register port uses a four-phase handshake that tolerates any clock ratio. Th
 
 ``make views`` writes the hand-off views of the routed block into ``build/dcr/views``:
 
-==========================  ====================================================================
-file                        contents
-==========================  ====================================================================
-``dcr_top.gds``             the layout, SRAMs and cells included
-``dcr_top.lef``             the abstract, with pins and the blocked layers
-``dcr_top.v``               the final netlist
-``dcr_top.spef``            the extracted wires (the flow's extraction rules)
-``dcr_top.sdc``             the functional constraints as the flow read them
-``dcr_top_<corner>.lib``    a timing model for each of the slow, typ and fast corners
-==========================  ====================================================================
+=========================  ==============================================================
+file                       contents
+=========================  ==============================================================
+``dcr_top.gds``            the layout, SRAMs and cells included
+``dcr_top.lef``            the abstract, with pins and the blocked layers
+``dcr_top.v``              the final netlist
+``dcr_top_<corner>.spef``  the extracted wires for each of the slow, typ and fast corners
+``dcr_top.sdc``            the functional constraints as the flow read them
+``dcr_top_<corner>.lib``   a timing model for each of the slow, typ and fast corners
+=========================  ==============================================================
 
-Each timing model is written in a session that loads its corner alone, and from constraints without the input driving cells, so that no driver delay is counted into the block's arcs. Use your own drivers at the top.
+The wires are extracted with the platform's rules, whose single corner is nominal. The slow and fast SPEF take its capacitance times 1.12 and 0.88, as the sign-off extraction does. Each timing model is written in a session that loads its corner alone, and from constraints without the input driving cells, so that no driver delay is counted into the block's arcs. Use your own drivers at the top.

@@ -19,23 +19,31 @@ foreach {layer adjustment} $route_layer_adjustment {
 set ::env(DCR_EXTRACT_STAGE) 5_route
 exec openroad -no_init -exit -threads $threads $flow_root/dcr/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
+set_max_fanout 8 [current_design]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew, load and fanout misses"
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $report_dir/eco_timing_before.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/eco_timing_before.txt
 
 # Repair what is left, then route again. Cells that the repair leaves
 # alone are locked, so that only new and resized cells move.
-if {$setup < 0.0 || $hold < 0.0} {
+if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
+
+  # Repair slew, load and fanout first. The chains add a load to every
+  # flop output after placement, and long routed nets into the line SRAMs
+  # passed their pins' slew limit. The Liberty limit of 8 loads is applied
+  # by the repair only once it is set, above.
+  repair_design
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   set changed {}

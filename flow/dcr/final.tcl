@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
+source $flow_root/lib/extract.tcl
 
 set ::clock_tree_built 1
 open_stage final
@@ -48,14 +49,9 @@ puts "final: $cell_count cells, [format %.0f $cell_area] um2, utilization [forma
 
 # Extract and time both corners. The database is not written after this,
 # because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-# Time each corner on the one extraction, since the rules file holds a
-# single process corner
+extract_corners $build_dir/final
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/final_$corner.spef
 }
 set timing_file $report_dir/final_timing.txt
 report_worst_slack -max -digits 3 > $timing_file

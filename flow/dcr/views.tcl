@@ -14,9 +14,11 @@ if {$view eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/dcr_top.lef
   write_verilog $view_dir/dcr_top.v
   write_sdc -no_timestamp $view_dir/dcr_top.sdc
-  file copy -force $build_dir/final.spef $view_dir/dcr_top.spef
+  foreach corner {slow typ fast} {
+    file copy -force $build_dir/final_$corner.spef $view_dir/dcr_top_$corner.spef
+  }
   file copy -force $build_dir/final.gds $view_dir/dcr_top.gds
-  puts "views: wrote dcr_top.lef, .v, .sdc, .spef and .gds"
+  puts "views: wrote dcr_top.lef, .v, .sdc, .gds and a SPEF per corner"
   exit
 }
 
@@ -41,7 +43,7 @@ set sdc_files [list $model_sdc]
 # Write the Liberty model from the extracted wires
 open_stage final
 set_thread_count 1
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$view.spef
 write_timing_model -library_name dcr_top_$view $view_dir/dcr_top_$view.lib
 file delete $model_sdc
 puts "views: wrote dcr_top_$view.lib"
