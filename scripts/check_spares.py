@@ -16,6 +16,7 @@ SPARE = re.compile(r"^spare_(\d+)_")
 PHYSICAL = re.compile(r"fill|decap|tap|antenna", re.IGNORECASE)
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+HOLD_CELL = re.compile(r"^sg13g2_(buf_|dlygate)")
 CLOCK_GATE = re.compile(r"lgcp")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
@@ -162,8 +163,13 @@ def check_flops(block, groups, report):
     # Check chain membership
     chained = []
     for inst in flops:
-        source = driver(inst.findITerm("SCD").getNet())
         net = inst.findITerm("SCD").getNet()
+        source = driver(net)
+
+        # Step back through hold buffers and delay cells on the scan path
+        while source is not None and HOLD_CELL.match(source.getInst().getMaster().getName()):
+            net = source.getInst().findITerm("A").getNet()
+            source = driver(net)
         from_port = net is not None and any(bterm.getName().startswith("scan_in") for bterm in net.getBTerms())
         from_flop = source is not None and SCAN_FLOP.match(source.getInst().getMaster().getName())
         if from_port or from_flop:
@@ -238,23 +244,31 @@ def self_test(block):
         for inst in cells:
             inst.setDoNotTouch(False)
 
+    # Find the groups that the reach fault below keeps
+    core = block.getCoreArea()
+    middle = ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
+    nearest = min(groups, key=lambda group: abs(groups[group][0].getBBox().xMin() - middle[0])
+                  + abs(groups[group][0].getBBox().yMin() - middle[1]))
+    kept = [cells for group, cells in groups.items() if group != nearest and group % 10 == 0]
+
     # Cut one gate input from its tie
-    gate = next(inst for cells in groups.values() for inst in cells if inst.getMaster().getName() == "sg13g2_nand2_1")
+    gate = next(inst for cells in kept for inst in cells if inst.getMaster().getName() == "sg13g2_nand2_1")
     pin = next(iterm for iterm in gate.getITerms() if iterm.isInputSignal())
     pin.disconnect()
     faults.append(("inputs_tied", f"{gate.getName()}/{pin.getMTerm().getName()} disconnected"))
 
     # Move one flop to a dead clock
-    flop = next(inst for cells in groups.values() for inst in cells if SCAN_FLOP.match(inst.getMaster().getName()))
+    flop = next(inst for cells in kept for inst in cells if SCAN_FLOP.match(inst.getMaster().getName()))
     clock = odb.dbNet_create(block, "self_test_clock")
     flop.findITerm("CLK").connect(clock)
     faults.append(("flops/clock", f"{flop.getName()} clocked from an undriven net"))
 
+    # Take another flop's scan data from a net outside the chains
+    loose = [inst for cells in kept for inst in cells if SCAN_FLOP.match(inst.getMaster().getName()) and inst != flop][0]
+    loose.findITerm("SCD").connect(odb.dbNet_create(block, "self_test_scan"))
+    faults.append(("flops/chains", f"{loose.getName()} fed from an undriven scan net"))
+
     # Remove nine groups in ten
-    core = block.getCoreArea()
-    middle = ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
-    nearest = min(groups, key=lambda group: abs(groups[group][0].getBBox().xMin() - middle[0])
-                  + abs(groups[group][0].getBBox().yMin() - middle[1]))
     for group in groups:
         if group == nearest or group % 10:
             for inst in groups[group]:
