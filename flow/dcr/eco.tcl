@@ -24,80 +24,80 @@ foreach corner $corners {
 set_max_fanout 8 [current_design]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew, load and fanout misses"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: routed, worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew and load misses"
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $report_dir/eco_timing_before.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/eco_timing_before.txt
 
 # Repair what is left, then route again. Cells that the repair leaves
-# alone are locked, so that only new and resized cells move.
-if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
-
-  # Repair slew, load and fanout first. The chains add a load to every
-  # flop output after placement, and long routed nets into the line SRAMs
-  # passed their pins' slew limit. The Liberty limit of 8 loads is applied
-  # by the repair only once it is set, above.
-  repair_design
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "eco: [llength $changed] cells added or resized"
-
-  # Drop the wires of every net on a changed cell, so that it is routed anew
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_connect
-
-  # Route the guides again in full. An incremental pass stops on the few
-  # tracks of overflow at the line channels.
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-
-  # Repair the antennas that the new wires made, up to three rounds
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  filler_placement $fill_cells
-  global_connect
-  estimate_parasitics -global_routing
-  puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns (guides)"
+# alone are locked, so that only new and resized cells move. The chains
+# leave fanout misses in every layout, so the repair always runs. They
+# are not counted above, because counting them crashed OpenSTA.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
+remove_fillers
+
+# Repair slew, load and fanout first. The chains add a load to every
+# flop output after placement, and long routed nets into the line SRAMs
+# passed their pins' slew limit. The Liberty limit of 8 loads is applied
+# by the repair only once it is set, above.
+repair_design
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Drop the wires of every net on a changed cell, so that it is routed anew
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+
+# Route the guides again in full. An incremental pass stops on the few
+# tracks of overflow at the line channels.
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+# Repair the antennas that the new wires made, up to three rounds
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+estimate_parasitics -global_routing
+puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns (guides)"
 check_antennas -report_file $report_dir/final_antennas.txt
 
 # Write the final views. The database and DEF go out before any
