@@ -83,16 +83,19 @@ dict for {name net} $nets {
 global_connect
 
 # Route the guides again in full. An incremental pass stops on the few
-# tracks of overflow at the line channels.
+# tracks of overflow at the line channels. A run that converges does so
+# within ten iterations, and a stuck one spent its last fifty on the same
+# dozen markers at the line SRAMs' pins, so the router stops sooner here.
+set eco_route_iterations 24
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $eco_route_iterations -verbose 1
 
 # Repair the antennas that the new wires made, up to three rounds
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
   global_connect
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 }
 filler_placement $fill_cells
 global_connect
