@@ -61,12 +61,12 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - From a south-middle root the farthest sinks are 2.4 mm away, and a tree with fanout 8 gives about 2.5 ns of insertion and 300 ps of skew, against targets of 1.5 ns and 250 ps.
      - medium
      - Targets of 2.5 ns insertion and 300 ps register-tree skew at the slow corner, trunk on Metal5 with large buffers. The SRAM lead is set from the measured register latency.
-     - first clock tree (run ``r5``, ``runs/place-2.rst``) and ``scripts/check_clock_tree.py``: skew 1.37 ns, insertion 3.0 ns, SRAM lead 0.82 to 1.34 ns, so this row is still open
+     - ``scripts/check_clock_tree.py`` on the routed run ``route-2`` with the sign-off SPEF: insertion 2.33 ns passes, skew 0.34 ns and an SRAM lead of 0.875 ns at one pin miss, so this row is still open (``runs/clock-2.rst``, ``runs/route-2.rst``)
    * - DR-11
      - SRAM data and bit-mask pins need 1.03 ns of hold at the slow corner (0.91 ns on the dot lists), so with a 0.5 ns SRAM lead about 250 pins miss hold.
      - low
      - The plan states 1.03 ns, an SRAM clock lead of 0.9 to 1.2 ns and delay cells for the rest.
-     - hold at the slow and fast corners after the first clock tree (run ``r5``): +0.088 ns in ``func`` and +0.080 ns in ``shift`` with placement parasitics, to be confirmed on extracted parasitics
+     - hold at sign-off on the routed run ``route-2``, with extracted wires: +0.22 ns at slow and +0.063 ns at fast, in both modes, and no SRAM pin among the 15 worst hold paths that the report lists at fast
    * - R-1
      - Dot positions have two fraction bits, so peak bins give lattice vectors only to a quarter pixel. With true vectors (6.11, -0.11) and (0.11, 6.11), site (15, 15) maps to (15.55, 15.0) and rounds to (16, 15), and the code is read wrongly although every dot was found.
      - high

@@ -76,3 +76,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - not run
      - not measured
      - ``clock-1.rst``
+   * - clock-2
+     - 7540e69
+     - clock tree on the stitched placement of 8c32ded
+     - +0.14
+     - 0.0
+     - +0.046
+     - not run
+     - not run
+     - not measured
+     - ``clock-2.rst``
+   * - route-2
+     - 96a8821
+     - GDS, ECO and the whole sign-off run
+     - -0.045 (sign-off, slow)
+     - -0.13
+     - +0.063 (sign-off)
+     - 17 at global route, 0 after detailed route
+     - 0 (DRC, LVS, router, antenna)
+     - 1.132 (53.0%)
+     - ``route-2.rst``
