@@ -96,3 +96,13 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.132 (53.0%)
      - ``route-2.rst``
+   * - route-3
+     - a957a28
+     - ECO stage, not finished
+     - -0.365 before the ECO's repair, +0.103 after (flow, scaled SPEF)
+     - 
+     - +0.080 after the ECO's repair (flow)
+     - 72 at global route, 12 shorts after detailed route
+     - not run
+     - not measured
+     - ``route-3.rst``
