@@ -42,8 +42,10 @@ The ECO stage then timed the routed database on the scaled SPEF and repaired it:
 Its second route stopped three times, each time on a different router error:
 
 * Rerouting only the nets of changed cells left net ``_049932_`` open after the pass (DRT-0206). The stage now drops every signal wire.
-* With every wire dropped, the route converged to the same 7 shorts at the line SRAMs' supply pins, and the antenna round's second detailed route stopped with DRT-0352 (congested input guides). The stage now repairs antennas on the global routes, ahead of its one detailed route.
-* With the antenna repair on the global routes, the router's incremental pass after the 65 new diodes was still running when this record was written.
+* With every wire dropped, the route converged to the same 7 shorts at the line SRAMs' supply pins, and the antenna round's second detailed route stopped with DRT-0352 (congested input guides).
+* Antenna repair on the global routes, ahead of the one detailed route, found 46 nets, placed 65 diodes, and its incremental global route then stopped with GRT-0232 (congestion) after 25 minutes.
+
+The stage keeps the antenna round after the detailed route, as it ran on ``route-2``, and drops every signal wire before routing. The congestion at the east end of the line-SRAM stack is what all three stops have in common.
 
 Open
 ----

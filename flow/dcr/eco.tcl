@@ -80,14 +80,18 @@ global_connect
 # dozen markers at the line SRAMs' pins, so the router stops sooner here.
 set eco_route_iterations 24
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Repair antennas on the global routes, ahead of the one detailed route.
-# A second detailed route in this session, after repair on the detailed
-# wires, stopped with DRT-0352 on the congested guides.
-repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-global_connect
 detailed_route -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter $eco_route_iterations -verbose 1
+
+# Repair the antennas that the new wires made, up to three rounds. This
+# round worked on route-2, and stopped with DRT-0352 on the congested
+# guides of route-3. Repair on the global routes instead stopped there
+# with GRT-0232.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 estimate_parasitics -global_routing
