@@ -86,3 +86,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_decode_cycles"
 max = 7999
+
+# Block outline at RTL freeze. 1,132,153 um2 of standard cells and
+# 845,807 um2 of SRAM at 53% utilization need 3.732 mm2 of core, which is
+# 2,366 x 1,577 um at 1.5:1 and 3.818 mm2 of die with the core margins.
+# The bounds hold the die within about 0.7% of that, which keeps the
+# utilization between 52.6% and 53.4% at this cell area.
+[[goal]]
+figure = "die_area_um2"
+min = 3790000
+max = 3845000
