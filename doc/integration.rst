@@ -19,6 +19,16 @@ south  ``clk`` (middle), ``rst_n``, ``scan_*``                   clock generator
 
 The image pipeline is a reused hard block with unregistered ports, so the pixel ports have the tightest budget (5.53 ns of 8.51 ns is used outside). Keep the route from its pins to the west edge short.
 
+The pin order is kept in ``constraints/dcr_pins.csv``, and the pin stage places every port from it. Each row gives a port or a bus range with its edge, layer, pitch, anchor and reference point. The rows of an edge are placed in file order from its south end (west and east edges) or its west end (north and south edges), and a range such as ``pix_data[0:31]`` is placed in the order written. With the anchor ``centre`` the row of pins on an edge is centred on its reference point, and with ``end`` its last pin is placed there. Each pin is then snapped down onto a track of its layer. The stage stops if a port is missing from the file, listed twice, or if a name in the file matches no port.
+
+======================  ============  =============================================================
+reference               edges         position
+======================  ============  =============================================================
+``lower_line_channel``  west, east    middle of the channel between the SRAMs ``line0`` and ``line1``
+``edge_middle``         any           middle of the edge
+``east_corner``         north, south  30.08 um inside the east edge (core margin and two SRAM halos)
+======================  ============  =============================================================
+
 Supplies
 --------
 
@@ -49,6 +59,10 @@ file                       contents
 ``dcr_top_<corner>.spef``  the extracted wires for each of the slow, typ and fast corners
 ``dcr_top.sdc``            the functional constraints as the flow read them
 ``dcr_top_<corner>.lib``   a timing model for each of the slow, typ and fast corners
+``dcr_top_pins.csv``       every signal pin as built: direction, edge, layer, centre in um
+                           and place along the edge, counted from 1 at the south or west end
 =========================  ==============================================================
+
+The pin list is read from the routed database, so take exact pin centres from it rather than from the pin-order file.
 
 The wires are extracted with the platform's rules, whose single corner is nominal. The slow and fast SPEF take its capacitance times 1.12 and 0.88, as the sign-off extraction does. Each timing model is written in a session that loads its corner alone, and from constraints without the input driving cells, so that no driver delay is counted into the block's arcs. Use your own drivers at the top.

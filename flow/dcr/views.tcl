@@ -8,7 +8,7 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 set ::clock_tree_built 1
 
-# Write the abstract, netlist, constraints, parasitics and layout
+# Write the abstract, netlist, constraints, parasitics, layout and pin list
 if {$view eq "layout"} {
   open_stage final
   write_abstract_lef -bloat_occupied_layers $view_dir/dcr_top.lef
@@ -19,6 +19,57 @@ if {$view eq "layout"} {
   }
   file copy -force $build_dir/final.gds $view_dir/dcr_top.gds
   puts "views: wrote dcr_top.lef, .v, .sdc, .gds and a SPEF per corner"
+
+  # Find the edge and centre of every signal pin
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  array set edge_pins {west {} east {} north {} south {}}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      error "views: $name has [llength $bpins] pins, not one pin of one shape"
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+      set along $y
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set along $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set along $x
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+      set along $x
+    } else {
+      error "views: $name at [format {(%.3f, %.3f)} $x $y] lies on no edge of the die"
+    }
+    lappend edge_pins($edge) [list $along $name [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] $x $y]
+  }
+
+  # Write the pins edge by edge, counted from the south or west end
+  set pin_list [open $view_dir/dcr_top_pins.csv w]
+  puts $pin_list "port,direction,edge,layer,x_um,y_um,order"
+  set count 0
+  foreach edge {west east north south} {
+    set order 0
+    foreach pin [lsort -real -index 0 $edge_pins($edge)] {
+      lassign $pin along name direction layer x y
+      incr order
+      puts $pin_list [format "%s,%s,%s,%s,%.3f,%.3f,%d" $name $direction $edge $layer $x $y $order]
+      incr count
+    }
+  }
+  close $pin_list
+  puts "views: wrote dcr_top_pins.csv, $count pins"
   exit
 }
 
