@@ -8,7 +8,7 @@ from pathlib import Path
 
 import odb
 
-SHARE_RANGE = (2.5, 3.5)
+SHARE_RANGE = (3.0, 3.5)
 SHARE_TARGET = 3.0
 REACH = 100.0
 

@@ -41,6 +41,75 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $spare_pins] spare flops held out of the tree"
 
+# Cut a list of loads, each given as {iterm x y}, into groups of at most
+# size loads by halving across the longer side
+proc halve_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [halve_loads [lrange $sorted $half end] $size]]
+}
+
+# Give every clock gate at most as many loads as a leaf, by a copy of the
+# gate for each group of near registers. A gate with a subtree of its own
+# sits high in the tree, and its enable then had 0.87 ns less than a cycle.
+set gate_loads [expr {$clock_cluster_size - 1}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $gate_loads} {
+    continue
+  }
+  set groups [halve_loads $loads $gate_loads]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block "[$gated getName]_$index"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    incr clones
+  }
+}
+global_connect
+puts "clock: $clones clock gate copies for groups of at most $gate_loads registers"
+
 # Build both register trees. Leaves take at most 8 sinks, the fanout limit.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size [expr {$clock_cluster_size - 1}] \

@@ -28,10 +28,14 @@ if {[check_antennas] > 0} {
 }
 check_antennas -report_file $report_dir/route_antennas_final.txt
 
-# Count what the router left
+# Stop on any marker that the router left, and keep the database aside
 set channel [open $report_dir/route_drc.rpt]
 set violations [regexp -all {violation type} [read $channel]]
 close $channel
-puts "detail_route: $violations violations left"
+if {$violations > 0} {
+  write_db $build_dir/5_route.failed.odb
+  error "detail_route: $violations violations left, see $report_dir/route_drc.rpt"
+}
+puts "detail_route: routed without violations"
 
 save_stage 5_route

@@ -21,7 +21,6 @@ exec openroad -no_init -exit -threads $threads $flow_root/dcr/extract.tcl >@ std
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
-set_max_fanout 8 [current_design]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -43,7 +42,7 @@ remove_fillers
 # Repair slew, load and fanout first. The chains add a load to every
 # flop output after placement, and long routed nets into the line SRAMs
 # passed their pins' slew limit. The Liberty limit of 8 loads is applied
-# by the repair only once it is set, above.
+# by the repair only once it is set, as read_constraints does.
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -74,12 +73,11 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Route the guides again in full. An incremental pass stops on the few
-# tracks of overflow at the line channels. A run that converges does so
-# within ten iterations, and a stuck one spent its last fifty on the same
-# dozen markers at the line SRAMs' pins, so the router stops sooner here.
+# Route the guides again in full, and stop on any overflow. A run that
+# converges does so within ten iterations, so the router stops at 24 and
+# the stage fails on any marker left.
 set eco_route_iterations 24
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter $eco_route_iterations -verbose 1
 
@@ -91,6 +89,13 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
   global_connect
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+}
+set channel [open $report_dir/eco_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  write_db $build_dir/final.failed.odb
+  error "eco: $violations violations left, see $report_dir/eco_drc.rpt"
 }
 filler_placement $fill_cells
 global_connect

@@ -28,7 +28,117 @@ foreach row [$block getRows] {
 set density [expr {max($place_density, $cell_area / $row_area + $place_density_margin)}]
 puts "place: cells fill [format %.1f [expr {100 * $cell_area / $row_area}]]% of the rows, target density [format %.2f $density]"
 set timing_option [expr {$timing_driven ? "-timing_driven" : ""}]
+
+# Hold a cell at a point in microns while the rest spreads
+set held {}
+proc hold_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  lappend ::held $inst
+}
+
+proc is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# Seed the line-buffer data path. Left to itself, the placer pulls the SRAM
+# output registers and the pixel input registers towards their loads, and
+# the row rotation and the window into the lower channel, whose east mouth
+# then carries three times the nets that it can route.
+set srams [sram_instances]
+
+# Hold each line SRAM's output registers at its data-out pins
+foreach key {line0 line1 line2 line3} {
+  set sram [dict get $srams $key]
+  set box [$sram getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y > $centre} {
+      set y [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo + 2.0}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0 * $row_height}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [is_register [$load getInst]]} {
+        hold_at [$load getInst] [ord::dbu_to_microns $x] $y
+      }
+    }
+  }
+}
+puts "place: [llength $held] SRAM output registers held at their pins"
+
+# Hold the pixel input registers at the pixel pins
+set count [llength $held]
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach load [[$bterm getNet] getITerms] {
+    if {[is_register [$load getInst]]} {
+      hold_at [$load getInst] [expr {$core_margin_x + 5.0}] $y
+    }
+  }
+}
+puts "place: [expr {[llength $held] - $count}] pixel input registers held at the pins"
+
+# Hold the row rotation and the window's first registers east of the
+# stack, between the two channel mouths, one point for each row bit
+set count [llength $held]
+set east_x [expr {[ord::dbu_to_microns [[[dict get $srams line1] getBBox] xMax]] + $macro_halo + 10.0}]
+set south_y [ord::dbu_to_microns [[[dict get $srams line1] getBBox] yMin]]
+set north_y [ord::dbu_to_microns [[[dict get $srams line2] getBBox] yMax]]
+set row_nets {}
+foreach net [get_nets rows_data*] {
+  lappend row_nets [list [get_full_name $net] [sta::sta_to_db_net $net]]
+}
+set row_nets [lsort -dictionary -index 0 $row_nets]
+set rows_per_column [expr {([llength $row_nets] + 1) / 2}]
+set index 0
+foreach row $row_nets {
+  set net [lindex $row 1]
+  set x [expr {$east_x + ($index / $rows_per_column) * 60.0}]
+  set y [expr {$south_y + ($index % $rows_per_column + 0.5) * ($north_y - $south_y) / $rows_per_column}]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_register [$load getInst]]} {
+      hold_at [$load getInst] [expr {$x + 30.0}] $y
+    }
+  }
+  set cone [list [[$net getFirstOutput] getInst]]
+  while {[llength $cone] > 0} {
+    set inst [lindex $cone 0]
+    set cone [lrange $cone 1 end]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    hold_at $inst $x $y
+    if {[is_register $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && ![is_register [$driver getInst]]} {
+        lappend cone [$driver getInst]
+      }
+    }
+  }
+  incr index
+}
+puts "place: [expr {[llength $held] - $count}] cells of the row rotation and window held east of the stack"
+
 global_placement -density $density -routability_driven {*}$timing_option
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 puts "place: global placement done"
 
 save_stage 3_1_global

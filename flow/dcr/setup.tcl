@@ -162,6 +162,7 @@ set route_threads 8
 
 # Spare cells
 set spare_fraction 0.03
+set spare_growth 1.15
 set spare_reach 100.0
 set spare_gates {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1}
 set spare_flop sg13g2_sdfrbpq_1

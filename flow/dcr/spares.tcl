@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the standard-cell area that the spares are a share of
+# Size the spares on the final cell area. The tree, hold buffers and
+# repair still add about a tenth to the placed cells.
 set cell_area [placed_area]
-set budget [expr {$spare_fraction * $cell_area}]
+set budget [expr {$spare_fraction * $spare_growth * $cell_area}]
 puts "spares: cell area [format %.0f $cell_area] um2, spare budget [format %.0f $budget] um2"
 
 # Collect the row segments, which are the places a spare can go

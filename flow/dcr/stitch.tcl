@@ -253,6 +253,17 @@ puts $channel [format "%-5s %-7s %-6d %-8.0f" total "" $flop_total $total_wire]
 close $channel
 puts "stitch: $flop_total flops in [llength $chains] chains, about [format %.1f [expr {$total_wire / 1000.0}]] mm of wire"
 
+# Repair fanout and slew on the flop outputs, each of which now drives the
+# next flop's scan input too
+set_thread_count $threads
+set_dont_use $dont_use
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+puts "stitch: repaired the loads that the chains added"
+
 save_stage 3_stitch
 write_verilog $build_dir/3_stitch.v
 puts "stitch: wrote $build_dir/3_stitch.v"

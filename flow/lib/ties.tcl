@@ -2,8 +2,9 @@
 
 # Replace the synthesized tie cells of one master by fresh ones that drive
 # at most fanout pins each. Pins are grouped in name order, which keeps the
-# bits of one register or SRAM port together, so that placement puts every
-# tie cell beside its loads. Only the tie cells that synthesis made are
+# bits of one register together, and an SRAM's pins in order along its pin
+# row, each group on one SRAM, so that placement puts every tie cell beside
+# its loads. The SRAMs must be placed first. Only the tie cells that synthesis made are
 # replaced. Those that the RTL instantiates by name feed revision B's
 # rewiring, and those that drive a port are left as they are.
 proc share_ties {master_name port_name fanout prefix} {
@@ -21,7 +22,9 @@ proc share_ties {master_name port_name fanout prefix} {
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-          lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $iterm]
+          lassign [$iterm getAvgXY] found x y
+          set order [expr {[[[$iterm getInst] getMaster] isBlock] ? [format %012d $x] : [[$iterm getMTerm] getName]}]
+          lappend loads [list [[$iterm getInst] getName] $order $iterm]
         }
       }
       odb::dbNet_destroy $net
@@ -30,14 +33,21 @@ proc share_ties {master_name port_name fanout prefix} {
   }
   set loads [lsort -dictionary -index 0 [lsort -dictionary -index 1 $loads]]
   set count 0
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set tie [odb::dbInst_create $block $master ${prefix}_$count]
-    set net [odb::dbNet_create $block ${prefix}_net_$count]
-    [$tie findITerm $port_name] connect $net
-    foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
-      [lindex $load 2] connect $net
+  set size $fanout
+  set group ""
+  foreach load $loads {
+    set inst [[lindex $load 2] getInst]
+    set on_sram [[$inst getMaster] isBlock]
+    if {$size == $fanout || ($on_sram && [lindex $load 0] ne $group) || (!$on_sram && $group ne "")} {
+      set tie [odb::dbInst_create $block $master ${prefix}_$count]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
+      [$tie findITerm $port_name] connect $net
+      set size 0
+      set group [expr {$on_sram ? [lindex $load 0] : ""}]
+      incr count
     }
-    incr count
+    [lindex $load 2] connect $net
+    incr size
   }
   puts "ties: [llength $loads] pins on $count $master_name cells"
 }
