@@ -71,21 +71,22 @@ foreach key {line0 line1 line2 line3} {
 }
 puts "place: [llength $held] SRAM output registers held at their pins"
 
-# Hold the pixel input registers at the pixel pins
+# Hold the pixel input registers and the ready register at the pixel
+# pins. The ready register also takes pix_valid, within a third of a cycle.
 set count [llength $held]
 foreach bterm [$block getBTerms] {
-  if {![string match pix_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+  if {![string match pix_* [$bterm getName]]} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach load [[$bterm getNet] getITerms] {
-    if {[is_register [$load getInst]]} {
-      hold_at [$load getInst] [expr {$core_margin_x + 5.0}] $y
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[is_register [$iterm getInst]]} {
+      hold_at [$iterm getInst] [expr {$core_margin_x + 5.0}] $y
     }
   }
 }
-puts "place: [expr {[llength $held] - $count}] pixel input registers held at the pins"
+puts "place: [expr {[llength $held] - $count}] pixel input and ready registers held at the pins"
 
 # Hold the row rotation and the window's first registers east of the
 # stack, between the two channel mouths, one point for each row bit
