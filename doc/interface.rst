@@ -1,7 +1,7 @@
 Cumberland-DCR interface
 ========================
 
-This is what you see at the ports and registers of ``dcr_top``. Every rule here can be checked from outside the block. The function behind it is in the specification (``plan.rst``).
+This is what you see at the ports and registers of ``dcr_top``. Every rule here can be checked from outside the block. The function behind it is in the specification (``plan.rst``). The rules describe revision A, and the section on revision B at the end gives the two places where the respin differs.
 
 Ports
 -----
@@ -119,7 +119,7 @@ address  name               type  fields                                        
 0x02     ``DETECT``         RW    [7:0] contrast threshold, [15:8] strong threshold                                                 20, 60
 0x03     ``VOTE_RANGE``     RW    [8:0] minimum and [24:16] maximum of ``|dx| + |dy|``, quarter pixels                              24, 72
 0x04     ``CODE_SIZE``      RW    [4:0] code size ``N``, read back as written and limited to 4 to 16 when a decode starts           16
-0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] reserved (reads 0), [3] frame open            0
+0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] list overflow (revision B), [3] frame open    0
 0x06     ``LIST``           RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder  0
 0x07     ``FRAMES``         RO    [15:0] records sent, modulo 65,536                                                                0
 0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1                                                0
@@ -139,4 +139,44 @@ Addresses 0x13 to 0x1f are unused.
 
 The peak, vector and strong-vote registers are cleared when a decode starts. Each pass writes its peak registers when its peak search ends, and its vectors and strong votes when its means are done. A decode that ends early leaves the registers of later passes at 0. ``LIST`` changes when a list is handed over. ``LAST_HEADER``, ``FRAMES`` and ``DECODE_CYCLES`` change when a record's last word is accepted.
 
-Bit 2 of ``STATUS`` is reserved for a sticky list-overflow flag of revision B, which is set when a dot is dropped from a full list and cleared by a read of ``STATUS``. It reads 0 in revision A.
+Bit 2 of ``STATUS`` reads 0 in revision A.
+
+Revision B
+----------
+
+Revision B is the metal-only respin of revision A. It keeps every port, stream rule, address, reset value and access rule above, and changes two things: bit 2 of ``STATUS`` becomes a sticky list-overflow flag, and a vote of a strong pair adds 2 to its histogram bin. When the strong-pair change is not taken, revision B is built with the flag alone, and everything but ``STATUS`` bit 2 then behaves as in revision A.
+
+List-overflow flag
+~~~~~~~~~~~~~~~~~~
+
+``STATUS[2]`` is set when a dot is dropped because its frame's list already holds 512 dots, and a read of ``STATUS`` clears it. The read returns the flag as it stood in the ``clk`` cycle in which the register file served the read, together with the other bits of the word, and the flag is cleared in that cycle. Until then the flag stays set through any number of drops and frames, so a 1 tells you that at least one dot was dropped since the last served read of ``STATUS`` or since ``rst_n``.
+
+The flag is set before ``LIST`` shows the list that lost the dot. After the record of a frame whose list-full flag is set (header bit 10, ``LIST[16]``), a read of ``STATUS`` therefore returns 1 when it is the first read of ``STATUS`` since that frame's first beat. Every read of ``STATUS`` clears the flag, including the reads that poll bits 0, 1 and 3, so you should keep bit 2 of every ``STATUS`` read that you make. Reads of other addresses and writes to ``STATUS`` leave the flag unchanged.
+
+=========================================================  ======================================================================================================================================================================================================================================================================================================================================================================================================================================
+case                                                       outcome
+=========================================================  ======================================================================================================================================================================================================================================================================================================================================================================================================================================
+drop in the cycle in which a read of ``STATUS`` is served  the read returns the flag from before the drop, and the flag is set after the read, so the next read returns 1. No drop is lost
+``rst_n``                                                  clears the flag at once. It then reads 0 until a dot is dropped, which takes a frame of more than 512 dots
+``rst_reg_n`` alone                                        the flag is kept, and drops during the reset still set it
+read of ``STATUS`` cut by ``rst_n``                        as for every register, either acknowledged up to two ``clk_reg`` cycles into the reset with the word from before the reset, or carried out after the reset with bit 2 at 0. The flag is 0 after the reset in both cases
+read of ``STATUS`` cut by ``rst_reg_n``                    returns nothing. The register file serves a read, and clears the flag, in exactly one ``clk`` cycle, at least two ``clk_reg`` cycles before ``reg_ack`` rises. A read cut after that cycle has cleared the flag and its value is lost. A read cut before it leaves the flag unchanged. The port reset reaches the register file through a synchronizer, so a read can still be served in the first two ``clk`` cycles of ``rst_reg_n``
+``reg_req`` held high for a read through ``rst_reg_n``     a new read once the reset has been released, which returns the flag and clears it
+first read of ``STATUS`` after a reset ends                after ``rst_n``, bit 2 is 0. After ``rst_reg_n`` alone, bit 2 is 1 if a dot was dropped since the last read that the register file served, during the reset too
+=========================================================  ======================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+Strong-pair weight
+~~~~~~~~~~~~~~~~~~
+
+A counted vote adds 2 to its bin where both dots of the pair carry the strong flag (bit 0 of the dot record, set where ``D >= DETECT[15:8]``), and 1 otherwise. The rules that pick the voting pairs and their bins are those of revision A, and votes to one bin in consecutive cycles still add up exactly. Passes 2 and 3 place their bins from the vectors of the pass before, so they count the same votes as in revision A only where those vectors agree. A pass gives a bank at most two votes a dot, so no bin goes beyond 2,048 and none wraps.
+
+==========================================================  =====================================================================================================================================================================================
+register                                                    revision B
+==========================================================  =====================================================================================================================================================================================
+``PEAK_COUNT1`` to ``PEAK_COUNT3``                          the weighted count of the peak bin
+``PEAK_BIN1`` to ``PEAK_BIN3``, ``VECTOR_A``, ``VECTOR_B``  the first bin with the highest weighted count, and means weighted by those counts. They can differ from revision A where a pass counts both strong-pair votes and other votes
+``STRONG_VOTES``                                            the number of strong-pair votes, not their weight, as in revision A
+the record, ``LAST_HEADER`` and ``DECODE_CYCLES``           as in revision A for the same vectors. Where the vectors differ, the status, the code words and the decode time can differ too
+==========================================================  =====================================================================================================================================================================================
+
+A frame in which no counted vote comes from a strong pair gives the same results as in revision A. So does a frame in which every counted vote does, because every count doubles and neither the peaks nor the rounded means move.

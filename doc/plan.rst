@@ -94,7 +94,7 @@ The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH``
 3. The bank is 0 where ``|dx| >= |dy|`` and 1 otherwise. Bank 0 negates the displacement where ``dx < 0``, bank 1 where ``dy < 0``. The primary component ``dp`` is then ``dx`` in bank 0 and ``dy`` in bank 1, and the secondary ``ds`` is the other.
 4. The bin is ``b = by * 32 + bx``. In pass 1, ``bx = dp >> 2`` and ``by = (ds >> 2) + 16``, and the pair qualifies only where ``1 <= dp <= 127`` and ``-64 <= ds <= 63``. In passes 2 and 3, ``bx = dp - op`` and ``by = ds - os``, with the window origin of the bank given below, and the pair qualifies only where both lie in 0 to 31.
 
-Of the qualified pairs of a dot, each bank counts the first two in the order of ``m``, nearest predecessor first, and drops the rest. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and revision A counts such votes in ``STRONG_VOTES``.
+Of the qualified pairs of a dot, each bank counts the first two in the order of ``m``, nearest predecessor first, and drops the rest. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and both revisions count such votes in ``STRONG_VOTES``.
 
 Bank 0 collects displacements along the code's rows and bank 1 those along its columns. Neighbours along a row therefore never take the vote of a column neighbour, and the two lattice vectors are never parallel.
 
@@ -257,3 +257,65 @@ Sizes and margins
 The SRAMs' clock-to-output at the slow corner is 5.3 ns (line), 6.5 ns (dot list) and 6.6 ns (histogram). With the 8.51 ns period, 5% late derate on the macro, 0.26 ns of uncertainty and the register's setup, less than 1 ns is left, so every SRAM output goes straight into a register at its pins and the SRAM clocks lead the register tree by 0.9 to 1.2 ns. SRAM inputs need up to 1.03 ns of hold at the slow corner, which that lead mostly covers.
 
 The pixel inputs arrive 5.53 ns after the clock, which leaves 8.51 - 5.53 - 0.26 = 2.72 ns for the pin, the input buffer and the register's setup. The ready register drives its pin alone for the same reason. The result stream has 3.83 ns each way and is registered at both ends.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of revision A with two changes, each a script on revision A's routed database. What they change at the ports and registers is in the interface description.
+
+Strong-pair weight
+~~~~~~~~~~~~~~~~~~
+
+The increment operand of each histogram bank becomes 2 where both dots of the pair are strong and 1 otherwise: ``operand[1]`` is the strong-pair bit at the increment stage and ``operand[0]`` its inverse. The change lies inside the one-cycle read-modify-write of ``dcr_hist_bank``. The bypass registers already hold the sum, so back-to-back votes to one bin still add up exactly, and ``STRONG_VOTES`` still counts one for each strong-pair vote. The operand comes straight from the ``s2_strong`` register, through one inverter for ``operand[0]``, so it starts at a clock edge and stays off the loop's path from the result register through the bypass. This change waits on the customer's qualification of a low-contrast ink.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+``dcr_regs`` gains one register in the ``clk`` domain, ``status_overflow``, whose next state is ``list_drop_seen | (status_overflow & ~status_read_strobe)``. The synchronized ``rst_n`` clears it like the other status registers, and ``rst_reg_n`` leaves it. A read of ``STATUS`` captures the flag in the strobe cycle, with the rest of the word and before the clear. A read cut by either reset therefore clears the flag only if the register file has served it.
+
+Provisions in revision A
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================================================================================================================  ================================================  ==================
+provision                                                                                                                                      place                                             change
+=============================================================================================================================================  ================================================  ==================
+kept module ``dcr_hist_incr``, with ``sum = count + operand``                                                                                  ``u_incr`` of each bank                           strong-pair weight
+kept net ``increment_operand[1:0]``, driven by the kept tie cells ``u_operand_one`` (tie-high, bit 0) and ``u_operand_zero`` (tie-low, bit 1)  each bank                                         strong-pair weight
+kept net ``strong_pair_at_increment``, equal to ``s2_strong`` and aligned with the increment and its bypass                                    each bank                                         strong-pair weight
+kept nets ``status_read_strobe`` (a read of ``STATUS`` served in this cycle) and ``list_drop_seen`` (one cycle for each dropped dot)           ``u_regs``                                        overflow flag
+kept net ``status_overflow`` for ``STATUS`` bit 2, driven by the kept tie-low cell ``u_overflow_tie``                                          ``u_regs``                                        overflow flag
+two ``nand2``, two ``nor2`` and two ``inv``, and in groups among registers spare scan flops on ``clk`` leaves and in the chains                every spare group                                 both
+two more ``xnor2`` and two spare scan flops (``sg13g2_sdfrbpq_1``)                                                                             the groups beside both ``u_incr`` and ``u_regs``  both
+=============================================================================================================================================  ================================================  ==================
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+Base layers stay unchanged, and no cell is added, removed, moved or resized, fill, tie cells and diodes included. A change only moves loads from one net to another and connects spare cells, whose rewired inputs leave their tie nets. An antenna on a new wire is repaired by routing, because a diode would be a new cell. Each change uses at most 30 spare gates.
+
+==================  ===============================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+change              spare cells                                      wiring
+==================  ===============================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+strong-pair weight  one inverter beside each bank, two in all        in each bank the loads of ``increment_operand[1]`` move from the tie-low net to ``strong_pair_at_increment``, and those of ``increment_operand[0]`` to the output of the inverter, whose input is ``strong_pair_at_increment``
+overflow flag       one spare flop and four gates beside ``u_regs``  the flop's D takes the next state, for example ``keep = nor2(status_read_strobe, inv(Q))`` and ``D = inv(nor2(list_drop_seen, keep))``. Its reset pin moves from its tie to the register file's reset net, and the loads of ``STATUS`` bit 2 move from the tie-low net ``status_overflow`` to its Q. Scan input, scan enable and the chain's next scan input stay connected
+==================  ===============================================  ===========================================================================================================================================================================================================================================================================================================================================================================
+
+Every spare flop is clocked by ``clk`` and sits in one of chains 0 to 6, so either flop of the group beside ``u_regs`` can hold the flag. The two changes use two and five spare cells, well inside the limit even when the flop is counted by its area of about nine two-input NAND gates.
+
+If the ink is not qualified, revision B is built with the flag alone. The flag's patches and script don't depend on the strong-pair change, and the votes are then those of revision A.
+
+Build and proof
+~~~~~~~~~~~~~~~
+
+Revision A's RTL and scripts stay as they are, so ``make`` still rebuilds its database. Each change has its own patch of the RTL in ``eco/``, patches of the reference model and the testbench beside it, and its own ECO script. ``make`` copies the RTL, model and testbench to ``build/revb/``, applies the patches that ``REVB_CHANGES`` selects (both changes by default, ``overflow_flag`` alone for the flag-only variant) and synthesizes the copy with the synthesis script of revision A. The ECO scripts run in the same order on revision A's final routed database and write revision B's database, netlist, GDS and SPEF to ``build/revb/dcr/``. The patched model takes ``revision`` ``"A"`` or ``"B"`` in ``decode`` and ``OverflowFlag``, and at ``"A"`` it gives exactly the results of revision A.
+
+==============  ================================================================================================================================================================================================  ===============================================================
+check           what is compared                                                                                                                                                                                  passes when
+==============  ================================================================================================================================================================================================  ===============================================================
+``equiv``       revision B's final netlist against the synthesized patched RTL                                                                                                                                    every register and output is proved equal
+``rtl``         revision B's final netlist against the patched RTL                                                                                                                                                every register and output is proved equal
+bench           the patched RTL and revision B's netlists, against ``expect_revb.hex`` with both changes or ``expect.hex`` with the flag alone, and ``STATUS`` bit 2 as the interface description gives it        every run ends with ``BENCH PASS``
+sign-off        its own configuration with the locked limits of revision A, and a ``[frozen]`` table against revision A's final database: base layers, placement, clock tree, ports, pins, pin order and outline  ``SIGNOFF PASS``, with no cell added, removed, resized or moved
+base-layer XOR  every layer below Metal1 of revision B's GDS against revision A's                                                                                                                                 every layer is present and every XOR is empty
+spare count     the spare gates that each change connects                                                                                                                                                         at most 30 for each change
+==============  ================================================================================================================================================================================================  ===============================================================
