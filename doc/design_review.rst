@@ -82,3 +82,33 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - high
      - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote and the two vectors are never parallel.
      - ``codes`` with case ``rowvote`` (that code, decoded and compared with the model)
+
+Revision B
+----------
+
+The revision B specification and its RTL and model patches were reviewed in the same way, against revision A's RTL, its synthesized netlist and its routed database. The wiring figures below are placement estimates on that database (stage ``5_route``), since the revision B ECO was not run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1
+     - The kept net ``list_drop_seen`` is not a drop pulse in revision A. Hierarchy optimization in synthesis found ``list_drop`` unused in ``dcr_regs`` and replaced it with a constant (``Substituting constant 1'x for input terminal '\list_drop'`` in the synthesis log), so the netlist drives ``u_regs.list_drop_seen`` from a tie-low cell, and tie sharing then removed the net from the layout. The flag's wiring in the plan has no drop pulse to take beside ``u_regs``. The only source left is the register ``u_dotlist.drop_pulse`` at (1148, 1182) um, whose sole load is a scan input, 790 um west of the spare group beside ``u_regs``.
+     - medium
+     - The plan takes the drop pulse from ``u_dotlist.drop_pulse`` and lists its new route of about 790 um, and the provisions table no longer names ``list_drop_seen``. With that route the register's output sees 0.149 pF and a 0.94 ns slew at the slow corner, and the flag has about 6.4 ns of setup slack, so no cell needs resizing.
+     - ``equiv`` of revision B, which fails while the flag's set input is a constant. Bench ``dense`` on the revision B netlist, where the flag must be set after each full list
+   * - RB-2
+     - No testbench patch exists for revision B, although the plan lists one and the bench row requires ``STATUS`` bit 2 to be checked. Revision A's testbench on the patched RTL, with both changes and with the flag alone, fails six ``STATUS`` checks in ``dense`` and one in ``workload``, for example "case dense frame 1 STATUS, register 0x05: got 0x00000004, expected 0x00000000", each after a frame whose list-full flag is set. With both changes the bench must also read ``expect_revb.hex`` instead of ``expect.hex``.
+     - medium
+     - A testbench patch for the flag expects bit 2 from the model's ``OverflowFlag`` after every record, and adds drops one cycle before, in and after a served read of ``STATUS`` and each reset swept over a ``STATUS`` read. The strong-pair patch points the bench at ``expect_revb.hex``.
+     - bench runs ``dense``, ``workload`` and ``resets`` on the patched RTL and on both revision B netlists
+   * - RB-3
+     - The interface description says that a frame in which every counted vote comes from a strong pair gives the same results as revision A. For a 10 by 10 code at 10 px pitch with all 95 dots strong, the model gives the same record, peak bins, vectors and ``STRONG_VOTES`` in both revisions, but ``PEAK_COUNT1`` to ``PEAK_COUNT3`` read 0x00a200a0 in revision B against 0x00510050 in revision A, as the register table of the same section requires.
+     - low
+     - The sentence names what stays equal (the record, the peak bins, the vectors and ``STRONG_VOTES``) and says that the peak counts double.
+     - model self-test of the strong-pair weight with an all-strong lattice, and ``codes`` on revision B against ``expect_revb.hex``

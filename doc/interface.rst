@@ -179,4 +179,4 @@ register                                                    revision B
 the record, ``LAST_HEADER`` and ``DECODE_CYCLES``           as in revision A for the same vectors. Where the vectors differ, the status, the code words and the decode time can differ too
 ==========================================================  =====================================================================================================================================================================================
 
-A frame in which no counted vote comes from a strong pair gives the same results as in revision A. So does a frame in which every counted vote does, because every count doubles and neither the peaks nor the rounded means move.
+A frame in which no counted vote comes from a strong pair gives the same results as in revision A. In a frame in which every counted vote comes from a strong pair, every count doubles, so the peak counts read twice their revision A values, while the record, the peak bins, the vectors and ``STRONG_VOTES`` stay the same.

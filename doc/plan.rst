@@ -271,7 +271,7 @@ The increment operand of each histogram bank becomes 2 where both dots of the pa
 Overflow flag
 ~~~~~~~~~~~~~
 
-``dcr_regs`` gains one register in the ``clk`` domain, ``status_overflow``, whose next state is ``list_drop_seen | (status_overflow & ~status_read_strobe)``. The synchronized ``rst_n`` clears it like the other status registers, and ``rst_reg_n`` leaves it. A read of ``STATUS`` captures the flag in the strobe cycle, with the rest of the word and before the clear. A read cut by either reset therefore clears the flag only if the register file has served it.
+``dcr_regs`` gains one register in the ``clk`` domain, ``status_overflow``, whose next state is ``list_drop_seen | (status_overflow & ~status_read_strobe)``. In the layout its set input comes from the drop-pulse register ``u_dotlist.drop_pulse`` about 790 um away, because synthesis of revision A found the kept net ``list_drop_seen`` unread and tied it low. The synchronized ``rst_n`` clears it like the other status registers, and ``rst_reg_n`` leaves it. A read of ``STATUS`` captures the flag in the strobe cycle, with the rest of the word and before the clear. A read cut by either reset therefore clears the flag only if the register file has served it.
 
 Provisions in revision A
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ provision                                                                       
 kept module ``dcr_hist_incr``, with ``sum = count + operand``                                                                                  ``u_incr`` of each bank                           strong-pair weight
 kept net ``increment_operand[1:0]``, driven by the kept tie cells ``u_operand_one`` (tie-high, bit 0) and ``u_operand_zero`` (tie-low, bit 1)  each bank                                         strong-pair weight
 kept net ``strong_pair_at_increment``, equal to ``s2_strong`` and aligned with the increment and its bypass                                    each bank                                         strong-pair weight
-kept nets ``status_read_strobe`` (a read of ``STATUS`` served in this cycle) and ``list_drop_seen`` (one cycle for each dropped dot)           ``u_regs``                                        overflow flag
+kept net ``status_read_strobe`` (a read of ``STATUS`` served in this cycle), and the register ``u_dotlist.drop_pulse``                         ``u_regs``                                        overflow flag
 kept net ``status_overflow`` for ``STATUS`` bit 2, driven by the kept tie-low cell ``u_overflow_tie``                                          ``u_regs``                                        overflow flag
 two ``nand2``, two ``nor2`` and two ``inv``, and in groups among registers spare scan flops on ``clk`` leaves and in the chains                every spare group                                 both
 two more ``xnor2`` and two spare scan flops (``sg13g2_sdfrbpq_1``)                                                                             the groups beside both ``u_incr`` and ``u_regs``  both
@@ -297,7 +297,7 @@ Base layers stay unchanged, and no cell is added, removed, moved or resized, fil
 change              spare cells                                      wiring
 ==================  ===============================================  ===========================================================================================================================================================================================================================================================================================================================================================================
 strong-pair weight  one inverter beside each bank, two in all        in each bank the loads of ``increment_operand[1]`` move from the tie-low net to ``strong_pair_at_increment``, and those of ``increment_operand[0]`` to the output of the inverter, whose input is ``strong_pair_at_increment``
-overflow flag       one spare flop and four gates beside ``u_regs``  the flop's D takes the next state, for example ``keep = nor2(status_read_strobe, inv(Q))`` and ``D = inv(nor2(list_drop_seen, keep))``. Its reset pin moves from its tie to the register file's reset net, and the loads of ``STATUS`` bit 2 move from the tie-low net ``status_overflow`` to its Q. Scan input, scan enable and the chain's next scan input stay connected
+overflow flag       one spare flop and four gates beside ``u_regs``  the flop's D takes the next state, for example ``keep = nor2(status_read_strobe, inv(Q))`` and ``D = inv(nor2(drop_pulse, keep))``. Its reset pin moves from its tie to the register file's reset net, and the loads of ``STATUS`` bit 2 move from the tie-low net ``status_overflow`` to its Q. Scan input, scan enable and the chain's next scan input stay connected
 ==================  ===============================================  ===========================================================================================================================================================================================================================================================================================================================================================================
 
 Every spare flop is clocked by ``clk`` and sits in one of chains 0 to 6, so either flop of the group beside ``u_regs`` can hold the flag. The two changes use two and five spare cells, well inside the limit even when the flop is counted by its area of about nine two-input NAND gates.
