@@ -44,7 +44,7 @@ ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/e
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff congestion-map clean force
 
 all: place
 
@@ -196,6 +196,11 @@ signoff:
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
 	exit $$status
+
+# Congestion picture of the global route, from the tree stage's database
+congestion-map: $(BUILD)/4_clock.odb
+	xvfb-run -a openroad -gui -no_init -exit -threads $(DCR_THREADS) $(LIB)/heatmap.tcl 2>&1 | tee $(LOGS)/heatmap.log | $(call show,heatmap)
+	python3 $(LIB)/congestion_map.py $(REPORTS)/route_heatmap.csv $(REPORTS)/route_heatmap.png 0.35
 
 clean:
 	rm -rf $(BUILD)

@@ -1,11 +1,10 @@
 # Placement picture by unit
 
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
+from png_image import write_png
 
 # Unit colours, by the first part of each instance name
 COLOURS = {
@@ -37,19 +36,6 @@ def unit_of(name):
         return "spare"
     head = name.split(".")[0].split("[")[0]
     return head
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 database, png_file = sys.argv[1], sys.argv[2]
