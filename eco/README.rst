@@ -8,6 +8,9 @@ file                             contents
 ===============================  ===================================================================================================================
 ``strong_pair.model.patch``      reference model: marks the strong-pair weight as built (``STRONG_PAIR_WEIGHT``) and adds its self-test
 ``overflow_flag.model.patch``    reference model: ``OverflowFlag`` and ``overflow_reads`` for ``STATUS`` bit 2, with their self-tests
+``strong_pair.tb.patch``         testbench: compares with ``expect_revb.hex``, adds the ``weights`` case to the run ``hist`` and the run ``strong_pair``
+``overflow_flag.tb.patch``       testbench: expects ``STATUS`` bit 2 in every read of ``STATUS``, and adds the runs ``overflow``, ``overflow_clear``, ``overflow_race`` and ``overflow_resets``
+``revb_bench_runs.json``         the bench runs that revision B's design description adds to those of revision A
 ===============================  ===================================================================================================================
 
 Reference model
@@ -21,3 +24,18 @@ You can try a patch on a copy and run the self-test::
     patch -p1 -d /tmp/revb --fuzz=0 < eco/strong_pair.model.patch
     patch -p1 -d /tmp/revb --fuzz=0 < eco/overflow_flag.model.patch
     python3 /tmp/revb/model/dcr_model.py --selftest
+
+Testbench
+---------
+
+The testbench patches are written from the interface description, section Revision B, and see the design at its ports alone. Each patch reads ``+revision=A``, which makes the patched bench expect revision A: the values of ``expect.hex`` and ``STATUS`` bit 2 at 0. Without it the strong-pair patch compares with ``expect_revb.hex`` and the flag patch expects the flag. With ``+revision=A`` the patched bench passes revision A's runs and its own on revision A's RTL.
+
+The ``weights`` case runs within ``hist``, so that revision A's eleven runs and ``+test=overflow`` from ``revb_bench_runs.json`` keep the list at the sign-off limit of twelve runs, with both changes or with the flag alone. ``+test=strong_pair`` runs the case by itself. The runs and what they expect are described in ``tb/README.rst`` of the patched copy.
+
+Both patches add a name to the ``case`` of known tests at the end of ``dcr_tb.sv``. Those two hunks carry one line of context on each side, so that they apply in either order.
+
+You can try the testbench patches on a copy::
+
+    mkdir -p /tmp/revb/tb && cp tb/* /tmp/revb/tb/
+    patch -p1 -d /tmp/revb --fuzz=0 < eco/strong_pair.tb.patch
+    patch -p1 -d /tmp/revb --fuzz=0 < eco/overflow_flag.tb.patch

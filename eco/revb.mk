@@ -7,7 +7,7 @@ REVB_DIR ?= build/revb
 
 # Revision A sources and the selected patches, hashed for the copy
 REVB_PATCHES := $(foreach change,$(REVB_CHANGES),$(wildcard eco/$(change).patch eco/$(change).model.patch eco/$(change).tb.patch))
-REVB_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*)) design.json $(REVB_PATCHES)
+REVB_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*)) design.json eco/revb_bench_runs.json $(REVB_PATCHES)
 
 # Patched RTL, package first as for revision A
 REVB_RTL := $(patsubst rtl/%,$(abspath $(REVB_DIR))/rtl/%,rtl/dcr_pkg.sv $(filter-out rtl/dcr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -51,9 +51,11 @@ $(REVB_DIR)/design.json: $(REVB_DIR)/stamps/sources.sum
 	  done; \
 	done
 
-# point the design description at the copies
-	sed -e 's|"rtl/|"$(REVB_DIR)/rtl/|' -e 's|"model/|"$(REVB_DIR)/model/|' -e 's|"tb/|"$(REVB_DIR)/tb/|' design.json > $@
-	python3 -m json.tool $@ > /dev/null
+# Point the design description at the copies, with the runs of revision B
+	sed -e 's|"rtl/|"$(REVB_DIR)/rtl/|' -e 's|"model/|"$(REVB_DIR)/model/|' -e 's|"tb/|"$(REVB_DIR)/tb/|' design.json > $@.base
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] += json.load(open(sys.argv[2])); json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $@.base eco/revb_bench_runs.json $@
+	rm $@.base
 	@echo "revb: wrote $@ with changes: $(REVB_CHANGES)"
 
 # Synthesize the patched RTL with revision A's script

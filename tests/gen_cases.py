@@ -671,6 +671,69 @@ def case_far():
     return case
 
 
+def case_weights():
+    settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(36, 72), "CODE_SIZE": 16}
+    case = Case("weights", settings)
+    case.purpose = "strong and plain pairs voting to one bin at gaps of 1 to 4 dots"
+    strong = {"background": 200, "depth": (170, 170), "noise": 1.0}
+    plain = {"background": 200, "depth": (80, 80), "noise": 1.0}
+    weights = [(2, 1), (1, 2), (2, 2), (1, 1)]
+
+    # Every dot votes in bank 0 for its left neighbour alone, in bin "even" or "other" by the
+    # spacing. Each row sends two votes to bin "even" at each gap of 1 to 4 dots, of the weights
+    # that the row and the gap pick, and the dots outside those votes are plain. Rows of 19 dots
+    # 12 px apart also give each dot one bank 1 vote for the dot above it.
+    for index, (even, other) in enumerate(((10, 11), (12, 13), (14, 11), (15, 12))):
+        rng = random.Random(1900 + index)
+        spots = []
+        for row in range(4):
+            spacings = []
+            flags = [0]
+            for gap in range(1, 5):
+                first, second = weights[(row + gap - 1) % 4]
+                start = len(flags) - 1
+                segment = [even] + [other] * (gap - 1) + [even, other]
+                spacings += segment
+                flags += [0] * len(segment)
+                if first == 2:
+                    flags[start] = flags[start + 1] = 1
+                if second == 2:
+                    flags[start + gap] = flags[start + gap + 1] = 1
+            x = 6.0
+            for k, flag in enumerate(flags):
+                spots.append(spot(rng, x, 6.0 + 12 * row, strong if flag else plain) + (flag,))
+                if k < len(spacings):
+                    x += spacings[k]
+        right = max(s[0] for s in spots)
+        frame = Frame(int(math.ceil((right + 7) / 4.0)), 6 + 12 * 3 + 7, spots, strong, 1910 + index)
+        frame.note = "bin %d of votes 1 and 2, bin %d of plain votes" % (even, other)
+        case.frames.append(frame)
+    case.report = weight_gaps
+    return case
+
+
+# Counts the pairs of bank 0 votes to one bin by gap and weights, and checks the drawn strong flags.
+def weight_gaps(frame, result):
+    points = result["points"]
+    flags = [s[5] for s in frame.spots]
+    if [p[2] for p in points] != flags:
+        raise SystemExit("strong flags differ from the drawn ones in %s" % frame.note)
+    pairs = {}
+    last = {}
+    for n, bin_index in result["passes"][0]["events"][0]:
+        weight = 2 if points[n][2] and points[n - 1][2] else 1
+        if bin_index in last:
+            key = (n - last[bin_index][0], last[bin_index][1], weight)
+            pairs[key] = pairs.get(key, 0) + 1
+        last[bin_index] = (n, weight)
+    mixed = {}
+    for (gap, first, second), count in pairs.items():
+        if gap <= 4 and first != second:
+            mixed[gap] = mixed.get(gap, 0) + count
+    return "votes of weights 1 and 2 in turn to one bin at gaps " + " ".join("%d:%d" % item for item in sorted(mixed.items()))
+
+
 def all_cases():
     return [
         case_codes("codes_n16", 16, (6.0, 7.0, 6.5), (0.0, 12.0, -8.0, 0.0, 15.0, -15.0, 5.0, -11.0),
@@ -697,6 +760,7 @@ def all_cases():
         case_limits(),
         case_deep(),
         case_far(),
+        case_weights(),
     ]
 
 

@@ -1,0 +1,3 @@
+[
+  "+test=overflow"
+]
