@@ -21,6 +21,7 @@ exec openroad -no_init -exit -threads $threads $flow_root/dcr/extract.tcl >@ std
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
+set_max_fanout 8 [current_design]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -42,7 +43,7 @@ remove_fillers
 # Repair slew, load and fanout first. The chains add a load to every
 # flop output after placement, and long routed nets into the line SRAMs
 # passed their pins' slew limit. The Liberty limit of 8 loads is applied
-# by the repair only once it is set, as read_constraints does.
+# by the repair only once it is set, above.
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -42,9 +42,11 @@ proc is_register {inst} {
 }
 
 # Seed the line-buffer data path. Left to itself, the placer pulls the SRAM
-# output registers and the pixel input registers towards their loads, and
-# the row rotation and the window into the lower channel, whose east mouth
-# then carries three times the nets that it can route.
+# output registers towards their loads, and the row rotation and the window
+# into the lower channel, whose east mouth then carries three times the nets
+# that it can route. The pixel registers stay free: held at the pins, they
+# put the write stage at the channel's west end, and every address net to
+# the upper channel then ran 1 mm round the stack.
 set srams [sram_instances]
 
 # Hold each line SRAM's output registers at its data-out pins
@@ -70,23 +72,6 @@ foreach key {line0 line1 line2 line3} {
   }
 }
 puts "place: [llength $held] SRAM output registers held at their pins"
-
-# Hold the pixel input registers and the ready register at the pixel
-# pins. The ready register also takes pix_valid, within a third of a cycle.
-set count [llength $held]
-foreach bterm [$block getBTerms] {
-  if {![string match pix_* [$bterm getName]]} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[is_register [$iterm getInst]]} {
-      hold_at [$iterm getInst] [expr {$core_margin_x + 5.0}] $y
-    }
-  }
-}
-puts "place: [expr {[llength $held] - $count}] pixel input and ready registers held at the pins"
 
 # Hold the row rotation and the window's first registers east of the
 # stack, between the two channel mouths, one point for each row bit

@@ -257,6 +257,7 @@ puts "stitch: $flop_total flops in [llength $chains] chains, about [format %.1f 
 # next flop's scan input too
 set_thread_count $threads
 set_dont_use $dont_use
+set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

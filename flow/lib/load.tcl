@@ -31,9 +31,6 @@ proc read_constraints {} {
       error "flow: $sdc names objects that do not exist:\n[join $misses \n]"
     }
   }
-
-  # Apply the Liberty fanout limit, which repair takes only from the SDC
-  set_max_fanout 8 [current_design]
 }
 
 # Open the database of a stage with its views, RC and constraints
