@@ -44,7 +44,7 @@ ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/e
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff congestion-map clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff revb-signoff congestion-map clean force
 
 all: place
 
@@ -190,11 +190,20 @@ check-scan:
 # project checks run whatever its verdict, and every one of them runs
 # even when another fails.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(REVB_DIR)
 	$(MAKE) final views
+	$(MAKE) revb-synth revb-final revb-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) -k checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
+	$(MAKE) revb-signoff || status=1; \
+	exit $$status
+
+# Judge revision B, built on revision A's final database
+revb-signoff:
+	status=0; \
+	signoff run signoff/$(DESIGN)_revb.toml 2>&1 | tee $(REVB_DIR)/dcr/logs/signoff.log || status=1; \
+	$(MAKE) -k revb-checks 2>&1 | tee $(REVB_DIR)/dcr/logs/checks.log || status=1; \
 	exit $$status
 
 # Congestion picture of the global route, from the tree stage's database
@@ -202,5 +211,9 @@ congestion-map: $(BUILD)/4_clock.odb
 	xvfb-run -a openroad -gui -no_init -exit -threads $(DCR_THREADS) $(LIB)/heatmap.tcl 2>&1 | tee $(LOGS)/heatmap.log | $(call show,heatmap)
 	python3 $(LIB)/congestion_map.py $(REPORTS)/route_heatmap.csv $(REPORTS)/route_heatmap.png 0.35
 
+# Revision B: patched sources, synthesis, metal ECO, views and checks
+include eco/revb.mk
+include eco/revb_layout.mk
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(REVB_DIR)
