@@ -76,14 +76,21 @@ set congestion_file $report_dir/place_congestion.rpt
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 set router_log [utl::teeStringEnd]
-set channel [open $congestion_file]
+
+# The router writes no tile list when nothing overflows, so its own total
+# must then read zero
 set overflow 0
 set tiles 0
-foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-  incr overflow $amount
-  incr tiles
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file]
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr overflow $amount
+    incr tiles
+  }
+  close $channel
+} elseif {![regexp {\nTotal +\d+ +\d+ +[\d.]+% +\d+ / +\d+ / +0\n} $router_log]} {
+  error "report: no congestion tiles in $congestion_file, and the router's total overflow is not 0"
 }
-close $channel
 puts "report: global route overflow $overflow tracks in $tiles congested tiles"
 
 # Keep the router's layer table beside the tile list
