@@ -129,7 +129,7 @@ $(BUILD)/final.gds: $(STAMPS)/final.sum
 
 # Hand-off views, each corner's Liberty in a session of its own
 $(BUILD)/views/dcr_top.lef: $(STAMPS)/views.sum
-	for view in slow typ fast layout; do \
+	for view in slow typ fast layout shift; do \
 	  DCR_VIEW=$$view $(TIME) openroad -no_init -exit -threads 1 $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/6_3_views_$$view.log | $(call show,views); \
 	done
 

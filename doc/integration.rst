@@ -57,7 +57,8 @@ file                       contents
 ``dcr_top.lef``            the abstract, with pins and the blocked layers
 ``dcr_top.v``              the final netlist
 ``dcr_top_<corner>.spef``  the extracted wires for each of the slow, typ and fast corners
-``dcr_top.sdc``            the functional constraints as the flow read them
+``dcr_top.sdc``            the functional constraints, every value resolved
+``dcr_top_shift.sdc``      the shift-mode constraints, every value resolved
 ``dcr_top_<corner>.lib``   a timing model for each of the slow, typ and fast corners
 ``dcr_top_pins.csv``       every signal pin as built: direction, edge, layer, centre in um
                            and place along the edge, counted from 1 at the south or west end
@@ -66,3 +67,10 @@ file                       contents
 The pin list is read from the routed database, so take exact pin centres from it rather than from the pin-order file.
 
 The wires are extracted with the platform's rules, whose single corner is nominal. The slow and fast SPEF take its capacitance times 1.12 and 0.88, as the sign-off extraction does. Each timing model is written in a session that loads its corner alone, and from constraints without the input driving cells, so that no driver delay is counted into the block's arcs. Use your own drivers at the top.
+
+Revision B
+----------
+
+Revision B is revision A's layout with two metal-only changes: strong-pair votes weigh 2, and ``STATUS`` bit 2 holds a sticky list-overflow flag that a read of ``STATUS`` clears. The interface description gives both in full. Ports, pin order, pin shapes, outline, supplies, clocks, resets, scan chains and constraints are those of revision A, and every layer below Metal1 is the same, so the chip connects revision B exactly as revision A.
+
+``make revb-synth revb-final revb-views`` writes revision B's views into ``build/revb/dcr/views`` under the same names. Its netlist, SPEF and timing models differ from revision A's only around the rewired spare cells (seven in all) and the nets that the change routed. ``REVB_CHANGES=overflow_flag`` builds the variant with the flag alone, for the case that the strong-pair weight is not wanted.

@@ -38,7 +38,7 @@ $(REVB_BUILD)/final.gds: $(REVB_STAMPS)/eco.sum
 
 # Hand-off views, each corner's Liberty in a session of its own
 $(REVB_BUILD)/views/dcr_top.lef: $(REVB_STAMPS)/views.sum
-	for view in slow typ fast layout; do \
+	for view in slow typ fast layout shift; do \
 	  DCR_BUILD=$(abspath $(REVB_BUILD)) DCR_VIEW=$$view $(TIME) openroad -no_init -exit -threads 1 $(FLOW)/views.tcl 2>&1 | tee $(REVB_LOGS)/views_$$view.log | $(call show,views); \
 	done
 

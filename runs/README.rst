@@ -106,3 +106,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - not run
      - not measured
      - ``route-3.rst``
+   * - route-4
+     - 6c87ab9
+     - GDS, no sign-off run
+     - -2.289 (flow, extracted)
+     - -65.5
+     - +0.066 (flow)
+     - 0 at global route, 0 markers after detailed route and ECO
+     - 0 (router)
+     - 1.181 (54.3%)
+     - ``route-4.rst``
+   * - route-5
+     - 0c8b48e
+     - ``make signoff`` from a clean clone: GDS, views, whole sign-off run, project checks
+     - -0.776 (sign-off, slow)
+     - -1.74
+     - +0.086 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and ECO
+     - 0 (DRC, LVS, router, antenna)
+     - 1.119 (52.6%)
+     - ``route-5.rst``

@@ -8,6 +8,15 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 set ::clock_tree_built 1
 
+# Write the shift mode's constraints with every value resolved
+if {$view eq "shift"} {
+  set sdc_files [list $project_root/constraints/dcr_shift.sdc]
+  open_stage final
+  write_sdc -no_timestamp $view_dir/dcr_top_shift.sdc
+  puts "views: wrote dcr_top_shift.sdc"
+  exit
+}
+
 # Write the abstract, netlist, constraints, parasitics, layout and pin list
 if {$view eq "layout"} {
   open_stage final
