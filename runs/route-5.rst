@@ -56,3 +56,24 @@ worst hold                +0.042 ns               -0.022 ns
 ========================  ======================  ======================
 
 What is left is a write-data, address and enable register set for each line channel in the RTL, so that the pixel register can stay at the pins and each set drives one channel only. That is an RTL change after freeze and was not made in this run.
+
+Revision B (``route-5-b``)
+--------------------------
+
+Revision B was built on this run's final database with ``make revb-synth revb-final revb-views`` at the commits up to ``cbcf209``, which add revision B's files and leave revision A's flow as it was, and judged with ``make revb-signoff``. The shift-mode SDC of both revisions' views was written afterwards by the committed ``views.tcl``.
+
+::
+
+   eco: strong_pair used 2 spare cells and rerouted 6 nets, 0 router markers left
+   eco: warning, no net u_regs.list_drop_seen is driven by logic, so the flag takes u_dotlist.drop_pulse from u_dotlist.drop_pulse$_DFF_PN0_/Q
+   eco: overflow_flag used 5 spare cells and rerouted 11 nets, 0 router markers left
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.77531 ns, u_pix_in.frame_open/Q to u_linebuf.line0.u_sram/B_WEN; 3 of 14993 endpoints miss
+   check_base_xor PASS: 7 passed, 0 failed (Activ, GatPoly, Cont, pSD, NWell: 0 differing shapes)
+   check_revb_spares PASS: 2 spare cells rewired (strong_pair), 5 (overflow_flag)
+
+The setup and electrical misses are revision A's, on nets that the changes do not touch. The flag-only variant (``REVB_CHANGES=overflow_flag``) was proved on its synthesized netlist (``equiv`` and ``rtl``) and its bench (12 runs), but its layout was not built in this run.
