@@ -76,4 +76,11 @@ Revision B was built on this run's final database with ``make revb-synth revb-fi
    check_base_xor PASS: 7 passed, 0 failed (Activ, GatPoly, Cont, pSD, NWell: 0 differing shapes)
    check_revb_spares PASS: 2 spare cells rewired (strong_pair), 5 (overflow_flag)
 
-The setup and electrical misses are revision A's, on nets that the changes do not touch. The flag-only variant (``REVB_CHANGES=overflow_flag``) was proved on its synthesized netlist (``equiv`` and ``rtl``) and its bench (12 runs), but its layout was not built in this run.
+::
+
+   PASS  drc          3 of 3 items passed, 2111 s
+   SIGNOFF FAIL dcr_revb (not signed off): 27 passed; failed: slack, electrical, record
+
+The setup and electrical misses are revision A's, on nets that the changes do not touch, and ``record`` fails because ``runs/signoff.csv`` has no ``dcr_revb`` row. All three now stand in ``signoff/pending``.
+
+The flag-only variant was built on a copy of the same final database with ``eco/revb.tcl`` and ``REVB_CHANGES=overflow_flag`` (5 spare cells, 0 router markers) and judged with ``signoff run signoff/dcr_revb.toml --only equiv,rtl,frozen,routing,bench``: all five pass. Its DRC, LVS and timing were not run.
