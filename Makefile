@@ -36,16 +36,16 @@ SPARES_INPUTS := $(BUILD)/3_1_global.odb $(SETUP) $(FLOW)/spares.tcl
 RESIZE_INPUTS := $(BUILD)/3_2_spares.odb $(DCR_SDC) $(SETUP) $(FLOW)/resize.tcl
 REPORT_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/report_place.tcl
 STITCH_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/stitch.tcl
-CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl
+CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl $(LIB)/walls.tcl
 HOLD_INPUTS := $(BUILD)/4_1_clock.odb constraints/dcr_shift.sdc $(SETUP) $(FLOW)/hold.tcl
-ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl
+ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl $(LIB)/detours.tcl $(LIB)/walls.tcl
 DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
-ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b revb-signoff congestion-map clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b signoff-flag signoff-revb revb-build-b revb-build-flag revb-signoff congestion-map clean force
 
 all: place
 
@@ -190,32 +190,63 @@ check-scan:
 
 .PHONY: $(CHECKS)
 
-# Rebuild every stage from the committed files, then judge the result.
-# Revision A's sign-off and revision B's ECO and sign-off run side by side,
-# since each sign-off spends most of its hour in single-threaded DRC. Both
-# write their figures to runs/signoff.csv. The project checks run whatever
-# the verdict, and every one of them runs even when another fails.
+# Rebuild every stage from the committed files, then judge the result:
+# revision A, the full revision B and the variant with the overflow flag
+# alone, each by a whole sign-off run with --record, and the project checks
+# of each whatever its verdict. One sign-off run of revision A took 17.8 GB
+# over its process tree (release 1.1's database, measured to its DRC), and
+# three side by side with a layout ran out of the machine's 48 GB, so at
+# most SIGNOFF_SLOTS of them run at once (peak_memory.py holds a slot for
+# each and logs its peak). Revision A's sign-off starts while both
+# revision B variants are built one after the other.
+REVB_FLAG_DIR := build/revb_flag
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RUN = python3 $(LIB)/peak_memory.py --slots $(SIGNOFF_SLOTS) --lock-dir build/signoff_slots
+
 signoff:
-	rm -rf $(BUILD) $(REVB_DIR)
+	rm -rf $(BUILD) $(REVB_DIR) $(REVB_FLAG_DIR) build/signoff_slots
 	$(MAKE) final views
-	$(MAKE) -j2 signoff-a signoff-b
+	$(MAKE) -j2 signoff-a signoff-revb
 
 signoff-a:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --record > $(LOGS)/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF)" $(LOGS)/signoff.log; \
+	$(SIGNOFF_RUN) $(DESIGN) -- signoff run signoff/$(DESIGN).toml --record > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|memory)" $(LOGS)/signoff.log; \
 	$(MAKE) -k checks > $(LOGS)/checks.log 2>&1 || status=1; \
 	grep -E "PASS|FAIL" $(LOGS)/checks.log; \
 	exit $$status
 
-signoff-b:
-	$(MAKE) revb-synth revb-final revb-views
-	$(MAKE) revb-signoff
+# Both revision B variants on revision A's final database, built side by
+# side at half the threads each, then their sign-off runs. Revision A's
+# database is taken as made (-o), so that the two builds do not both
+# rewrite its stamps.
+FLAG_ONLY := REVB_DIR=$(REVB_FLAG_DIR) REVB_CHANGES=overflow_flag REVB_LEVEL=$(DESIGN)_revb_flag
+REVB_THREADS := $(shell echo $$(( ($(DCR_THREADS) + 1) / 2 )))
 
-# Judge revision B, built on revision A's final database
+signoff-revb:
+	$(MAKE) -j2 revb-build-b revb-build-flag
+	$(MAKE) -j2 signoff-b signoff-flag
+
+revb-build-b:
+	$(MAKE) -o $(BUILD)/final.gds DCR_THREADS=$(REVB_THREADS) revb-synth revb-final revb-views
+
+revb-build-flag:
+	$(MAKE) -o $(BUILD)/final.gds DCR_THREADS=$(REVB_THREADS) $(FLAG_ONLY) revb-synth revb-final revb-views
+
+signoff-b: revb-signoff
+
+signoff-flag:
+	$(MAKE) $(FLAG_ONLY) revb-signoff
+
+# Judge a revision B variant, built on revision A's final database. Each
+# variant is a level of its own, named by REVB_LEVEL, with the same limits
+# and frozen table.
+REVB_LEVEL ?= $(DESIGN)_revb
+
 revb-signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN)_revb.toml --record 2>&1 | tee $(REVB_DIR)/dcr/logs/signoff.log || status=1; \
+	$(SIGNOFF_RUN) $(REVB_LEVEL) -- signoff run signoff/$(DESIGN)_revb.toml -D level=$(REVB_LEVEL) -D revb=$(REVB_DIR) --record 2>&1 \
+	  | tee $(REVB_DIR)/dcr/logs/signoff.log || status=1; \
 	$(MAKE) -k revb-checks 2>&1 | tee $(REVB_DIR)/dcr/logs/checks.log || status=1; \
 	exit $$status
 
@@ -229,4 +260,4 @@ include eco/revb.mk
 include eco/revb_layout.mk
 
 clean:
-	rm -rf $(BUILD) $(REVB_DIR)
+	rm -rf $(BUILD) $(REVB_DIR) $(REVB_FLAG_DIR) build/signoff_slots

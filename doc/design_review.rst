@@ -144,3 +144,39 @@ The input stage of the line buffer (finding L-7 of the ``route-5`` record) was r
      - ``dense`` (back-pressure without gaps, no dot lost)
 
 Hold at the 104 macro inputs that the stage drives over short wires was not reviewed. The routed run's sign-off hold judges it.
+
+Routing corridor
+----------------
+
+The routing corridor west of the line stack (finding L-11 of the ``release-1.1`` record, plan section Routing corridor) was read against the requirements before the flow ran, by a reviewer with no part in the change. The reading worked the crossing-net count against the tracks, the pixel pins and their port budgets, the power grid and IR drop over the corridor, the spare-cell reach along it and the clock entry, on the floorplan and placement databases of the first run with the corridor and on release 1.1's databases, with unsaved global routes of both placements. Cases that held: the corridor's global routes used 80 to 87 Metal4 tracks of about 203, the pixel paths gained slack at placement (``pix_eof`` to the ready register 0.80 to 1.53 ns), the rails in the corridor reach TopMetal1 straps as at the old west edge, every corridor site is within 81 um of a spare group, and the clock step's wall model treats the stack's west end as open and adds eight channel entrances in the corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The corridor serves only nets whose cells lie near the stack's west end. Placement does not see the SRAMs' obstruction, and each channel's input registers were held at the mean of their SRAM pins, about 380 um east of the stack's west end. The nets that feed both channels' registers (read address, read and write enables, column) then run about 1,100 um round either end: ``u_linebuf.read_addr[7]``, 439 um of HPWL, took 1,375 um on a global route of the new placement, about 320 fF on the driver that failed its load limit in release 1.1. 87 stack-crossing nets stayed over 1.5 times their HPWL (158 on release 1.1's placement).
+     - high
+     - Not fixed. A run that held the channel input registers a quarter of the way from the stack's west end to their pins cut the global route's detour list from 340 to 291 nets and took the line-buffer nets off it, but the crowded channel-0 mouth gave the pixel input paths 0.74 ns more delay before repair and left -0.172 ns after repair, against -0.022 ns with the registers at their pins. Repair buffers that stand across a macro are now moved to the macro corner on their loads' side (``move_to_clear`` in ``flow/lib/walls.tcl``), which splits such nets at the corridor mouths. The nets between the channels still route about 1,300 um.
+     - ``route_detours.txt`` of the flow's global route in the release record; sign-off ``electrical`` at every corner
+   * - CR-2
+     - The plan counted 13 clock nets at the narrowest cut, where 5 cross it, and took Metal4 as free of the grid, where the via stacks under the two TopMetal1 straps take 11 tracks. The corridor needs 149 tracks, not 157, and has 203, not 212.
+     - low
+     - The plan's paragraph and the setup comment give the corrected figures. The conclusion (120 um, 73% of Metal4) stands.
+     - ``flow/lib/stack_crossings.py`` on the tree database, the congestion report of the global route (no overflow)
+   * - CR-3
+     - The plan's Line buffer section still placed the stack against the west edge.
+     - low
+     - The section places it beyond the corridor.
+     - reading of the plan
+   * - CR-4
+     - The channels' 50% blockages took their height from the SRAM positions before they were snapped to rows, so each missed its channel by 3.4 um, leaving a strip along the lower pin row at full density and overlapping the next SRAM's halo.
+     - low
+     - The blockages take their edges from the placed SRAM outlines, as the corridor's does.
+     - the blockage list of the floorplan database; ``keepout/cells`` of ``scripts/check_floorplan.py``
+

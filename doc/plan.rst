@@ -202,7 +202,7 @@ The read-modify-write of a bank compares and bypasses on the 9-bit word address 
 Line buffer
 ~~~~~~~~~~~
 
-The four line SRAMs stand in two channels of about 700 um against the west edge: ``line0`` and ``line1`` face channel 0, ``line2`` and ``line3`` channel 1. The pixel pins sit at the west end, so one register cannot both take the pins and drive 128 data inputs, the write enables and the read address along both channels. The beat is therefore formed from the pin registers and the counters and loaded into an input stage, in which each channel has its own register set, placed along its pin row.
+The four line SRAMs stand in two channels of about 700 um, 120 um east of the west edge beyond the routing corridor: ``line0`` and ``line1`` face channel 0, ``line2`` and ``line3`` channel 1. The pixel pins sit at the west end, so one register cannot both take the pins and drive 128 data inputs, the write enables and the read address along both channels. The beat is therefore formed from the pin registers and the counters and loaded into an input stage, in which each channel has its own register set, placed along its pin row.
 
 =====================  =====  ====================================================================
 register               bits   drives
@@ -262,7 +262,7 @@ The core is 2,370 by 1,580 um (1.5:1, 3.745 mm2). It holds 0.846 mm2 of SRAM and
 ======================  ==============================  ========================================================================================================================================================================================================
 macros                  orientation                     place
 ======================  ==============================  ========================================================================================================================================================================================================
-``line0`` to ``line3``  MX, R0, MX, R0 from the bottom  a stack against the west edge, centred vertically. ``line0`` and ``line1`` face a 90 um channel, ``line1`` and ``line2`` stand back to back 10 um apart, ``line2`` and ``line3`` face the second channel
+``line0`` to ``line3``  MX, R0, MX, R0 from the bottom  a stack 120 um east of the west edge, centred vertically. ``line0`` and ``line1`` face a 90 um channel, ``line1`` and ``line2`` stand back to back 10 um apart, ``line2`` and ``line3`` face the second channel
 ``dots0``               MX                              south-west corner, pins facing north
 ``dots1``               R0                              north-west corner, pins facing south
 ``hist0``               MX                              south edge, east of the detector, pins facing north
@@ -270,6 +270,34 @@ macros                  orientation                     place
 ======================  ==============================  ========================================================================================================================================================================================================
 
 The pin registers, the ready register and the registers that feed it sit at the pixel pins, and each channel's input registers along that channel's pin row. The detector lies east of the line-buffer stack. The vote array fills the band between the two histogram banks, with each bank's read-modify-write stage along its pin row. Peak search, transform, sampler, result stage and registers fill the east strip. Pixel pins sit on the west edge where a channel meets it, result pins on the east edge, register pins at the east end of the north edge, and clock, reset and scan pins on the south edge.
+
+Routing corridor
+~~~~~~~~~~~~~~~~
+
+The line stack obstructs Metal1 to Metal4 over 703 by 738 um, so neither vertical signal layer (Metal2, Metal4) crosses it. A net between the two channels, or between a channel and a west corner, must go round one end of the stack. With the stack against the west edge only the east end was open: release 1.1 routed ``u_linebuf.read_addr[7]`` 1,472 um against 422 um of HPWL and one clock leaf 2,014 um against 999, and every repair estimated such nets straight across the SRAMs. The stack therefore stands 120 um east of the core's west edge, and the corridor between them runs from the halo of ``dots0`` to that of ``dots1``.
+
+The width follows from the nets that must pass the stack, counted by ``flow/lib/stack_crossings.py`` on release 1.1's tree database (``4_clock``): nets with pins in two or more of the four zones west of the stack's east end (south of ``line0``, the lower channel, the upper channel, north of ``line3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 10
+
+   * - nets that pass the stack, by the unit that drives them
+     - nets
+   * - dot list (``dots0`` and ``dots1`` address, data and enables, 54 of them from corner to corner)
+     - 89
+   * - pixel beats from the pin stage to the upper channel (top-level ``beat_*`` nets)
+     - 61
+   * - line buffer (read address and enables to the upper channel's registers)
+     - 21
+   * - clock tree (line and dot-list branches and leaves)
+     - 13
+   * - tie cells shared across a channel
+     - 10
+   * - ports, lane 0 and pixel unit
+     - 8
+
+Of these 202 nets, 79 pass ``line0``, 144 pass ``line1`` and ``line2`` and 108 pass ``line3``. The narrowest cut carries 139 signal nets and 5 clock nets, and the clock nets take two tracks each at the tree's double spacing on Metal4: 149 tracks. The clock count comes from a tree built before the clock step that re-drives nets from the channel mouths. Metal4 has a track every 0.48 um, so the 120 um corridor has 250. The grid's vertical straps are on TopMetal1, but the via stacks from the rails to the two TopMetal1 straps that cross the corridor land on Metal4 and take 11 tracks. With the global route's 15% hold-back 203 tracks remain, 73% of them needed, and Metal2 adds its share where no cell pin takes it. A corridor of 90 um would just fill Metal4 (150 tracks). Cells may stand in the corridor at 50% density at most (a partial placement blockage, as in the channels), so that the pixel pin stage stays at its pins and the channel mouths keep room for the channel's register sets; the outline, the utilization and the die area do not change, since the stack only moves east within the core. Each routed net that still runs over 1.5 times its HPWL and 200 um longer is listed at the global route (``route_detours.txt``).
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
 

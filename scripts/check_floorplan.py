@@ -168,7 +168,7 @@ def check_keepouts(block, macros, settings, report):
                f"{len(intruders)} standard cells inside a keep-out" + (f" (first {intruders[0]})" if intruders else ""))
 
 
-def check_macros(block, macros, report):
+def check_macros(block, macros, report, corridor=None):
     dbu = block.getDbUnitsPerMicron()
     core = box_um(block.getCoreArea(), dbu)
     missing = [name for name in MACROS if name not in macros]
@@ -181,10 +181,12 @@ def check_macros(block, macros, report):
         return
     box = {name: box_um(inst.getBBox(), dbu) for name, inst in macros.items()}
 
-    # Line stack against the west edge
+    # Line stack set back from the west edge by the routing corridor
     lines = [f"line{index}" for index in range(4)]
-    west = max(box[name][0] - core[0] for name in lines)
-    report.add("place/lines_west", west <= EDGE_TOLERANCE, f"{west:.1f} um from the core's west edge at most")
+    wests = [box[name][0] - core[0] for name in lines]
+    report.add("place/lines_west", corridor is not None and all(abs(west - corridor) <= GAP_TOLERANCE for west in wests),
+               f"{min(wests):.1f} to {max(wests):.1f} um from the core's west edge (plan corridor "
+               + (f"{corridor:g} um)" if corridor is not None else "not set)"))
     order = sorted(lines, key=lambda name: box[name][1])
     report.add("place/lines_order", order == lines, " < ".join(order))
     gaps = [box[upper][1] - box[lower][3] for lower, upper in zip(lines, lines[1:])]
@@ -481,7 +483,11 @@ def check_layers(block, report):
 def run_checks(block, settings, report, stage="place"):
     macros = find_macros(block)
     check_utilization(block, report, stage)
-    check_macros(block, macros, report)
+    try:
+        corridor = float((settings or {})["line_corridor"])
+    except (KeyError, ValueError):
+        corridor = None
+    check_macros(block, macros, report, corridor)
     check_keepouts(block, macros, settings, report)
     check_pins(block, macros, report)
     check_line_inputs(block, macros, report)
@@ -512,6 +518,13 @@ def self_test(block, settings):
         target.connect(source)
         faults.append(("line_inputs", "line2 B_DIN[0] moved to channel 0's register"))
 
+    # Close the corridor with line3 against the core's west edge
+    if "line3" in macros:
+        line3 = macros["line3"]
+        line3.setPlacementStatus("PLACED")
+        line3.setLocation(block.getCoreArea().xMin(), line3.getLocation()[1])
+        faults.append(("place/lines_west", "line3 moved against the core's west edge"))
+
     # Raise the top routing layer to the chip's layer
     changed = dict(settings or {})
     changed["routing_layers"] = f"Metal2-{CHIP_LAYER}"
@@ -528,7 +541,7 @@ def self_test(block, settings):
             print(f"FAIL  self-test {item}: fails before the fault is planted, so it proves nothing", flush=True)
         else:
             print(f"{'PASS' if caught else 'FAIL'}  self-test {item}: {fault} {'is' if caught else 'is not'} reported", flush=True)
-    return missed == 0 and len(faults) == 3
+    return missed == 0 and len(faults) == 4
 
 
 def main():

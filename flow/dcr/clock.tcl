@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
+source $flow_root/lib/walls.tcl
 
 open_stage $clock_input
 set_thread_count $threads
@@ -149,18 +150,6 @@ proc buffer_loads {net group name {point {}}} {
     $iterm connect $output
   }
   [$buffer findITerm A] connect $net
-}
-
-# Return the loads of a net, each as {iterm x y}
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  return $loads
 }
 
 # Split a clock net whose loads pass the fanout limit. Loads are cut by
@@ -312,220 +301,12 @@ foreach port {clk clk_reg} {
   }
 }
 
-# Find the macros that obstruct every clock layer of one direction. The
-# SRAMs obstruct Metal4, so a clock wire can cross them only along Metal5.
-# Each outline is taken 1 um in, so that pins on a macro edge lie outside.
-set tech [$db getTech]
-lassign [split $clock_layers -] bottom_layer top_layer
-set clock_directions {}
-for {set level [[$tech findLayer $bottom_layer] getRoutingLevel]} {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
-  set layer [$tech findRoutingLayer $level]
-  dict lappend clock_directions [$layer getDirection] [$layer getName]
-}
-set inset $dbu
-set walls {VERTICAL {} HORIZONTAL {}}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set obstructed {}
-  foreach box [[$inst getMaster] getObstructions] {
-    dict set obstructed [[$box getTechLayer] getName] 1
-  }
-  set box [$inst getBBox]
-  dict for {direction layers} $clock_directions {
-    set open 0
-    foreach layer $layers {
-      if {![dict exists $obstructed $layer]} {
-        set open 1
-      }
-    }
-    if {!$open} {
-      dict lappend walls $direction [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
-    }
-  }
-}
-set across_walls [lmap box [dict get $walls HORIZONTAL] {lassign $box x0 y0 x1 y1; list $y0 $x0 $y1 $x1}]
-
-# Return the extra length that a vertical wire between two points needs to
-# get round the walls. A run of walls that reaches the core edge, less a
-# halo, can be passed at its other end only.
-proc round_walls {boxes edge_low edge_high x1 y1 x2 y2} {
-  set x_low [expr {min($x1, $x2)}]
-  set x_high [expr {max($x1, $x2)}]
-  set y_low [expr {min($y1, $y2)}]
-  set y_high [expr {max($y1, $y2)}]
-  set longest 0
-  foreach box $boxes {
-    lassign $box box_x0 box_y0 box_x1 box_y1
-    if {$box_y1 <= $y_low || $box_y0 >= $y_high} {
-      continue
-    }
-
-    # Join the walls at this height into runs, and find the run that
-    # spans the box between the points
-    set y [expr {(max($box_y0, $y_low) + min($box_y1, $y_high)) / 2}]
-    set spans {}
-    foreach other $boxes {
-      lassign $other other_x0 other_y0 other_x1 other_y1
-      if {$other_y0 < $y && $other_y1 > $y} {
-        lappend spans [list $other_x0 $other_x1]
-      }
-    }
-    set run {}
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span start end
-      if {[llength $run] > 0 && $start <= [lindex $run 1]} {
-        lset run 1 [expr {max([lindex $run 1], $end)}]
-      } elseif {[llength $run] > 0 && [lindex $run 0] <= $x_low && [lindex $run 1] >= $x_high} {
-        break
-      } else {
-        set run $span
-      }
-    }
-    if {[llength $run] == 0 || [lindex $run 0] > $x_low || [lindex $run 1] < $x_high} {
-      continue
-    }
-
-    # Go round the nearer open end
-    set around inf
-    if {[lindex $run 0] > $edge_low} {
-      set around [expr {2.0 * ($x_low - [lindex $run 0])}]
-    }
-    if {[lindex $run 1] < $edge_high} {
-      set around [expr {min($around, 2.0 * ([lindex $run 1] - $x_high))}]
-    }
-    set longest [expr {max($longest, $around)}]
-  }
-  return $longest
-}
-
-# Return the extra length in database units that a clock wire between two
-# points needs to get round the macros
-set core [$block getCoreArea]
-set edge_gap [expr {round($macro_halo * $dbu)}]
-proc detour {x1 y1 x2 y2} {
-  set core $::core
-  set vertical [round_walls [dict get $::walls VERTICAL] [expr {[$core xMin] + $::edge_gap}] \
-    [expr {[$core xMax] - $::edge_gap}] $x1 $y1 $x2 $y2]
-  set horizontal [round_walls $::across_walls [expr {[$core yMin] + $::edge_gap}] \
-    [expr {[$core yMax] - $::edge_gap}] $y1 $x1 $y2 $x2]
-  return [expr {max($vertical, $horizontal)}]
-}
-
-# Return 1 when a point and each of some others, all given as {x y}, can
-# be joined within the detour limit
-proc clear_with {point others} {
-  set limit [expr {$::clock_detour_limit * $::dbu}]
-  foreach other $others {
-    if {[detour {*}$point {*}$other] > $limit} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Return 1 when every two of some points can be joined within the limit
-proc clear_of_macros {points} {
-  for {set index 1} {$index < [llength $points]} {incr index} {
-    if {![clear_with [lindex $points $index] [lrange $points 0 [expr {$index - 1}]]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Keep the pins of every clock net on one side of each macro. Where two
 # pins lie across a macro, the placement estimate runs the wire straight
 # over the SRAMs and the router takes it out of one channel and into the
 # next. On route-7 one leaf net of 999 um HPWL routed 2,014 um and put its
-# registers 0.47 ns late. The macro corners, offset past the halo, are the
-# channel entrances where such a net's buffers can stand.
-set corner_offset [expr {round(($macro_halo + 5.0) * $dbu)}]
-set corners {}
-foreach box [concat {*}[dict values $walls]] {
-  lassign $box x0 y0 x1 y1
-  foreach x [list [expr {$x0 - $corner_offset}] [expr {$x1 + $corner_offset}]] {
-    foreach y [list [expr {$y0 - $corner_offset}] [expr {$y1 + $corner_offset}]] {
-      if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
-        lappend corners [list $x $y]
-      }
-    }
-  }
-}
-
-proc pin_point {iterm} {
-  return [lrange [$iterm getAvgXY] 1 2]
-}
-
-proc pin_points {net {skip ""}} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $skip} {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $x $y]
-    }
-  }
-  return $points
-}
-
-# Return the net at the input of a clock net's driver, where that is a buffer
-proc buffer_input {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [[[$driver getInst] findITerm A] getNet]
-}
-
-# Split loads, each given as {iterm x y}, into those that a driver at a
-# point reaches clear of the macros, nearest first, and the rest
-proc reach_from {point loads} {
-  lassign $point x y
-  set points [list $point]
-  set reached {}
-  set rest {}
-  set sorted [lsort -integer -index 3 [lmap load $loads {
-    list {*}$load [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
-  }]]
-  foreach load $sorted {
-    set point [lrange $load 1 2]
-    if {[clear_with $point $points]} {
-      lappend reached [lrange $load 0 2]
-      lappend points $point
-    } else {
-      lappend rest [lrange $load 0 2]
-    }
-  }
-  return [list $reached $rest]
-}
-
-# Return the corner, clear of the other pins of the net that will feed it,
-# that reaches the most loads and then gives the shortest path from the
-# driver of that net through it, as {corner loads}
-proc best_corner {loads others driver} {
-  set best {}
-  set best_loads {}
-  set best_cost inf
-  foreach corner $::corners {
-    if {![clear_with $corner $others]} {
-      continue
-    }
-    set reached [lindex [reach_from $corner $loads] 0]
-    set farthest 0
-    foreach load $reached {
-      set farthest [expr {max($farthest, abs([lindex $load 1] - [lindex $corner 0]) + abs([lindex $load 2] - [lindex $corner 1]))}]
-    }
-    set cost [expr {abs([lindex $corner 0] - [lindex $driver 0]) + abs([lindex $corner 1] - [lindex $driver 1]) + $farthest}]
-    if {[llength $reached] > [llength $best_loads] || ([llength $reached] == [llength $best_loads] && $cost < $best_cost)} {
-      set best $corner
-      set best_loads $reached
-      set best_cost $cost
-    }
-  }
-  return [list $best $best_loads]
-}
+# registers 0.47 ns late.
+find_walls $clock_layers $macro_halo
 
 # Move a buffer whose loads lie across a macro to the corner that reaches
 # more of them, where its own input net stays clear. This keeps the

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
+source $flow_root/lib/walls.tcl
 
 # The ECO runs in two rounds, each a stage of its own. Buffers that a
 # round adds drive nets without parasitics until the next extraction, so
@@ -52,6 +53,8 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+find_walls $routing_layers $macro_halo
+move_new_buffers $before eco
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -52,8 +52,9 @@ proc place_sram {inst x y orientation} {
   puts [format "floorplan: %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
 }
 
-# Line stack against the west edge, centred vertically. Pin rows face each
-# other across the two channels, and line1 and line2 stand back to back.
+# Line stack set back from the west edge by the routing corridor, centred
+# vertically. Pin rows face each other across the two channels, and line1
+# and line2 stand back to back.
 set line_master [[dict get $srams line0] getMaster]
 set line_width [ord::dbu_to_microns [$line_master getWidth]]
 set line_height [ord::dbu_to_microns [$line_master getHeight]]
@@ -64,7 +65,7 @@ set line_y(1) [expr {$line_y(0) + $line_height + $line_channel}]
 set line_y(2) [expr {$line_y(1) + $line_height + $line_gap}]
 set line_y(3) [expr {$line_y(2) + $line_height + $line_channel}]
 foreach index {0 1 2 3} {
-  place_sram [dict get $srams line$index] 0 $line_y($index) [dict get $sram_orientation line$index]
+  place_sram [dict get $srams line$index] $line_corridor $line_y($index) [dict get $sram_orientation line$index]
 }
 
 # Dot lists in the west corners, pins facing the stack
@@ -75,7 +76,7 @@ place_sram [dict get $srams dots1] 0 [expr {$core_height - $dots_height}] [dict 
 # Histogram banks on the south and north edges, pins facing the vote band.
 # They start east of the middle so that the clock pin meets free rows.
 set hist_height [ord::dbu_to_microns [[[dict get $srams hist0] getMaster] getHeight]]
-set hist_x [expr {max($line_width + $detector_width, $core_width / 2 + 2 * $macro_halo)}]
+set hist_x [expr {max($line_corridor + $line_width + $detector_width, $core_width / 2 + 2 * $macro_halo)}]
 place_sram [dict get $srams hist0] $hist_x 0 [dict get $sram_orientation hist0]
 place_sram [dict get $srams hist1] $hist_x [expr {$core_height - $hist_height}] [dict get $sram_orientation hist1]
 
@@ -99,11 +100,20 @@ dict for {key inst} $srams {
 }
 
 # Thin out the line-buffer channels, which carry every SRAM pin of the stack
+set stack_x0 [ord::dbu_to_microns [[[dict get $srams line0] getBBox] xMin]]
 foreach {lower upper} {0 1 2 3} {
-  set channel_y0 [expr {$core_y0 + $line_y($lower) + $line_height + $macro_halo}]
-  set channel_y1 [expr {$core_y0 + $line_y($upper) - $macro_halo}]
-  create_blockage -region [list $core_x0 $channel_y0 [expr {$core_x0 + $line_width}] $channel_y1] -max_density 50
+  set channel_y0 [expr {[ord::dbu_to_microns [[[dict get $srams line$lower] getBBox] yMax]] + $macro_halo}]
+  set channel_y1 [expr {[ord::dbu_to_microns [[[dict get $srams line$upper] getBBox] yMin]] - $macro_halo}]
+  create_blockage -region [list $stack_x0 $channel_y0 [expr {$stack_x0 + $line_width}] $channel_y1] -max_density 50
 }
+
+# Thin out the corridor west of the stack, from the south-west dot list to
+# the north-west one, so that its vertical tracks stay free for the nets
+# that pass the stack
+set corridor_y0 [expr {[ord::dbu_to_microns [[[dict get $srams dots0] getBBox] yMax]] + $macro_halo}]
+set corridor_y1 [expr {[ord::dbu_to_microns [[[dict get $srams dots1] getBBox] yMin]] - $macro_halo}]
+create_blockage -region [list $core_x0 $corridor_y0 [expr {$stack_x0 - $macro_halo}] $corridor_y1] -max_density $line_corridor_density
+puts [format "floorplan: corridor %.2f um wide west of the line stack, cells at %d%% density at most" [expr {$stack_x0 - $core_x0}] $line_corridor_density]
 
 # Check the SRAMs
 check_macros $report_dir/floorplan_macros.txt

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
+source $flow_root/lib/detours.tcl
+source $flow_root/lib/walls.tcl
 
 set ::clock_tree_built 1
 open_stage 4_clock
@@ -18,6 +20,10 @@ foreach {layer adjustment} $route_layer_adjustment {
 global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/route_congestion.rpt
 puts "route: global route done without overflow"
 
+# List the nets that the global route takes far round a macro, which the
+# repairs below would estimate too short
+report_detours $report_dir/route_detours.txt 1.5 200.0 route
+
 # Time the global routes
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
@@ -26,13 +32,21 @@ report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew cap f
 
 # Repair slew, load and fanout on the global routes, then setup and hold,
 # and route the changed nets again after each legalization
+find_walls $routing_layers $macro_halo
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+move_new_buffers $before route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+move_new_buffers $before route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt

@@ -76,6 +76,18 @@ set core_margin_y 11.34
 set macro_halo 10.0
 set line_channel 90.0
 set line_gap 10.0
+
+# Routing corridor between the core's west edge and the line stack. On
+# release-1.1's tree database 144 nets (139 signal, 5 clock) pass between
+# the two channels, 108 between the upper channel and the zone north of the
+# stack and 79 between the zone south of it and the lower channel, all of
+# them round the stack's east end until now. The corridor's 250 Metal4
+# tracks, less 11 under the grid's via stacks and the 15% hold-back, leave
+# 203 for about 149 (the clock nets at double spacing), and Metal2 adds
+# its share. Cells may stand in it at half density, so the pixel pin stage
+# and the channels' register sets can sit at the channel mouths.
+set line_corridor 120.0
+set line_corridor_density 50
 set detector_width 300.0
 
 # SRAM orientations, so that every pin row faces its logic
@@ -139,9 +151,10 @@ set clock_delay_cell sg13g2_buf_2
 set clock_delay_step 0.12
 set clock_lead_cell sg13g2_buf_8
 
-# Longest way round a macro, in um, that a clock net may need between two
-# of its pins before the far ones get a buffer at the channel entrance
-set clock_detour_limit 100.0
+# Longest way round a macro, in um, that a net may need between two of its
+# pins. Clock nets past it get a buffer at the channel entrance, and a
+# repair buffer past it moves there.
+set detour_limit 100.0
 
 # Tree balance. Branches and leaves outside the window round the target
 # get delay cells, and the SRAM chains are padded to within the spread of
