@@ -51,9 +51,10 @@ global_route -start_incremental
 # Repair slew, load and fanout first, then hold and setup. The Liberty
 # limit of 8 loads is applied by the repair only once it is set, above.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+find_walls $routing_layers $macro_halo
+split_limit_misses $split_slew_limit $split_cap_limit $split_buffer split_${eco_to} eco
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-find_walls $routing_layers $macro_halo
 move_new_buffers $before eco
 set changed {}
 foreach inst [$block getInsts] {

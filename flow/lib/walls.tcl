@@ -276,3 +276,121 @@ proc move_new_buffers {before label} {
   puts "$label: $moved of $added new buffers moved to their nets' side of the macros"
   return $moved
 }
+
+# Drive the loads that a net has across a macro through buffers at the
+# macro corners that reach them clear, each buffer fed from the net's own
+# side. Returns the number of buffers added.
+proc split_across {net master prefix} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [pin_point $driver]
+  lassign [reach_from $source [net_loads $net]] kept across
+  set added 0
+  while {[llength $across] > 0} {
+    set others [concat [list $source] [lmap load $kept {lrange $load 1 2}]]
+    lassign [best_corner $across $others $source] corner loads
+    if {[llength $corner] == 0 || [llength $loads] == 0} {
+      puts "split: no macro corner reaches [llength $across] loads of [$net getName]"
+      break
+    }
+    set name ${prefix}_$::split_count
+    incr ::split_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation {*}$corner
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend kept [list [$buffer findITerm A] {*}$corner]
+    set rest {}
+    foreach load $across {
+      if {$load ni $loads} {
+        lappend rest $load
+      }
+    }
+    set across $rest
+    incr added
+  }
+  return $added
+}
+set split_count 0
+
+# Return the nets of the pins that a report_check_types listing names over
+# their load limit, or over their slew limit at a macro input. The cells'
+# own slew limit (2.5 ns at slow) is far above what the tight design limit
+# lists, and only the SRAM inputs (0.595 ns) come near theirs.
+proc limit_miss_nets {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [utl::redirectStringEnd]
+  set nets {}
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {$section eq ""} {
+      error "limit_miss_nets: a pin listed before any section: $line"
+    }
+    if {[string first / $name] < 0} {
+      if {$section eq "slew"} {
+        continue
+      }
+      set term [[ord::get_db_block] findBTerm $name]
+      if {$term eq "NULL"} {
+        error "limit_miss_nets: no port $name"
+      }
+      set net [$term getNet]
+    } else {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "limit_miss_nets: no pin $name"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$section eq "slew" && ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Split every net that misses its slew or load limit by a margin and has
+# pins across a macro. Tight design limits make the report list the margin
+# as misses. Loose ones after leave the Liberty limits in force again.
+proc split_limit_misses {slew_ns cap_pf master prefix label} {
+  set_max_transition $slew_ns [current_design]
+  set_max_capacitance $cap_pf [current_design]
+  set nets [limit_miss_nets]
+  set split 0
+  set added 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [clear_of_macros [pin_points $net]]} {
+      continue
+    }
+    set count [split_across $net $master $prefix]
+    if {$count > 0} {
+      incr split
+      incr added $count
+      puts "$label: [$net getName] split by $count buffers at macro corners"
+    }
+  }
+  set_max_transition 10.0 [current_design]
+  set_max_capacitance 10.0 [current_design]
+  puts "$label: [llength $nets] nets over the margin, $split of them across a macro split by $added buffers"
+  return $added
+}
