@@ -145,7 +145,11 @@ set clock_buffer_distance 600
 set clock_sram_buffer sg13g2_buf_8
 set clock_sram_spacing 800.0
 set clock_split_buffer sg13g2_buf_16
-set clock_long_reach 450.0
+# Leaf loads farther than this from their driver get a buffer of their
+# own. At 450 um, two such buffers put five row registers east of the stack
+# 0.14 to 0.37 ns behind the rest (skew 0.372 ns on the corridor's first
+# layout); their leaves reach 508 and 540 um.
+set clock_long_reach 600.0
 set clock_long_group 150.0
 set clock_delay_cell sg13g2_buf_2
 set clock_delay_step 0.12
