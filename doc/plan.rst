@@ -357,7 +357,7 @@ If the ink is not qualified, revision B is built with the flag alone. The flag's
 Build and proof
 ~~~~~~~~~~~~~~~
 
-Revision A's RTL and scripts stay as they are, so ``make`` still rebuilds its database. Each change has its own patch of the RTL in ``eco/``, patches of the reference model and the testbench beside it, and its own ECO script. ``make`` copies the RTL, model and testbench to ``build/revb/``, applies the patches that ``REVB_CHANGES`` selects (both changes by default, ``overflow_flag`` alone for the flag-only variant) and synthesizes the copy with the synthesis script of revision A. The ECO scripts run in the same order on revision A's final routed database and write revision B's database, netlist, GDS and SPEF to ``build/revb/dcr/``. The patched model takes ``revision`` ``"A"`` or ``"B"`` in ``decode`` and ``OverflowFlag``, and at ``"A"`` it gives exactly the results of revision A.
+Revision A's RTL and scripts stay as they are, so ``make`` still rebuilds its database. Each change has its own patch of the RTL in ``eco/``, patches of the reference model and the testbench beside it, and its own ECO script. ``make`` copies the RTL, model and testbench to ``build/revb/``, applies the patches that ``REVB_CHANGES`` selects (both changes by default, ``overflow_flag`` alone for the flag-only variant) and synthesizes the copy with the synthesis script of revision A. The ECO scripts run in the same order on revision A's final routed database and write revision B's database, netlist, GDS and SPEF to ``build/revb/dcr/``. The flag-only variant is built the same way into ``build/revb_flag/`` and judged as a level of its own, ``dcr_revb_flag``, from revision B's sign-off configuration with the same limits and ``[frozen]`` table. The patched model takes ``revision`` ``"A"`` or ``"B"`` in ``decode`` and ``OverflowFlag``, and at ``"A"`` it gives exactly the results of revision A.
 
 ==============  ================================================================================================================================================================================================  ===============================================================
 check           what is compared                                                                                                                                                                                  passes when

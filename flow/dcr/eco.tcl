@@ -52,10 +52,23 @@ global_route -start_incremental
 # limit of 8 loads is applied by the repair only once it is set, above.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 find_walls $routing_layers $macro_halo
-split_limit_misses $split_slew_limit $split_cap_limit $split_buffer split_${eco_to} eco
+split_limit_misses $split_slew_limit $split_cap_limit $split_long_cap_limit $split_buffer split_${eco_to} eco
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 move_new_buffers $before eco
+
+# Give the repair's new buffers a medium drive at least. The repairs size a
+# new buffer for the wire that their estimate sees, and on the routed
+# database that is none: a sg13g2_buf_1 added for fanout in release-1.2's
+# second round drove 272 fF with a 1.7 ns slew and cost 0.28 ns of setup.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster [[ord::get_db] findMaster $eco_buffer_floor]
+    incr upsized
+  }
+}
+puts "eco: $upsized new buffers raised to $eco_buffer_floor"
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

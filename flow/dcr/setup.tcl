@@ -190,11 +190,14 @@ set repair_cap_margin 30
 # On the routed database repair_design takes SPEF loads to find misses but
 # judges each net by its own estimate, which has no wire there (EST-0027),
 # and so left release-1.1's eight pins. The ECO splits what is still over
-# these margins and crosses a macro at the macro's corners. The SRAM inputs
+# these margins and crosses a macro at the macro's corners, and any other
+# net over 270 fF half way to its far loads. The SRAM inputs
 # have the tightest slew limit, 0.595 ns at slow, and every cell 300 fF.
 set split_slew_limit [expr {0.595 * (1 - $repair_slew_margin / 100.0)}]
 set split_cap_limit [expr {0.300 * (1 - $repair_cap_margin / 100.0)}]
+set split_long_cap_limit 0.270
 set split_buffer sg13g2_buf_4
+set eco_buffer_floor sg13g2_buf_4
 
 # Routing
 set antenna_cell sg13g2_antennanp

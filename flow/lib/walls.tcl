@@ -322,8 +322,93 @@ proc split_across {net master prefix} {
 }
 set split_count 0
 
+# Drive the far half of a long net's loads, clear of the macros, through a
+# buffer on the way to them: at a corner of the L from the driver to their
+# centre, or at the middle of the straight line, whichever stands outside
+# the macros, is clear of both ends and halves the length best. The wire,
+# not the pins, is the load, so a buffer beside the far loads would not
+# help. Returns the number of buffers added.
+proc split_far {net master prefix} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [pin_point $driver] x0 y0
+  set loads [net_loads $net]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set farthest 0
+  foreach load $loads {
+    set farthest [expr {max($farthest, abs([lindex $load 1] - $x0) + abs([lindex $load 2] - $y0))}]
+  }
+  set far {}
+  foreach load $loads {
+    if {abs([lindex $load 1] - $x0) + abs([lindex $load 2] - $y0) > $farthest / 2} {
+      lappend far $load
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set best {}
+  set best_cost inf
+  foreach point [list [list $x1 $y0] [list $x0 $y1] [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] {
+    if {[inside_macro $point] || ![clear_with $point [concat [list [list $x0 $y0]] [lmap load $far {lrange $load 1 2}]]]} {
+      continue
+    }
+    set cost [expr {abs(abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0) - $half)}]
+    if {$cost < $best_cost} {
+      set best $point
+      set best_cost $cost
+    }
+  }
+  if {[llength $best] == 0} {
+    puts "split: no place on the way to the far loads of [$net getName]"
+    return 0
+  }
+  set block [ord::get_db_block]
+  set name ${prefix}_$::split_count
+  incr ::split_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$best
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return 1
+}
+
+# Return 1 when a point lies on a macro or its halo
+proc inside_macro {point} {
+  lassign $point x y
+  set halo $::edge_gap
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Return the nets of the pins that a report_check_types listing names over
-# their load limit, or over their slew limit at a macro input. The cells'
+# their load limit, or over their slew limit at a macro input, each as
+# {net load slew}, with the load in pF where one was listed and slew 1
+# where a macro input was. The cells'
 # own slew limit (2.5 ns at slow) is far above what the tight design limit
 # lists, and only the SRAM inputs (0.595 ns) come near theirs.
 proc limit_miss_nets {} {
@@ -336,7 +421,7 @@ proc limit_miss_nets {} {
     if {[regexp {^max (slew|capacitance)} $line -> section]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name value]} {
       continue
     }
     if {$section eq ""} {
@@ -363,34 +448,47 @@ proc limit_miss_nets {} {
       set net [$iterm getNet]
     }
     if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
+      set load [expr {$section eq "capacitance" ? $value : 0.0}]
+      if {[dict exists $nets [$net getName]]} {
+        set load [expr {max($load, [lindex [dict get $nets [$net getName]] 1])}]
+      }
+      dict set nets [$net getName] [list $net $load [expr {$section eq "slew"}]]
     }
   }
   return [dict values $nets]
 }
 
 # Split every net that misses its slew or load limit by a margin and has
-# pins across a macro. Tight design limits make the report list the margin
-# as misses. Loose ones after leave the Liberty limits in force again.
-proc split_limit_misses {slew_ns cap_pf master prefix label} {
+# pins across a macro, and every other net over a smaller load margin,
+# since the repair leaves both on a routed database. Tight design limits
+# make the report list the margin as misses. Loose ones after leave the
+# Liberty limits in force again.
+proc split_limit_misses {slew_ns cap_pf long_cap_pf master prefix label} {
   set_max_transition $slew_ns [current_design]
   set_max_capacitance $cap_pf [current_design]
   set nets [limit_miss_nets]
   set split 0
   set added 0
-  foreach net $nets {
-    if {[$net getSigType] ne "SIGNAL" || [clear_of_macros [pin_points $net]]} {
+  foreach entry $nets {
+    lassign $entry net load slew
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set count [split_across $net $master $prefix]
+    if {![clear_of_macros [pin_points $net]]} {
+      set count [split_across $net $master $prefix]
+    } elseif {$slew || $load > $long_cap_pf} {
+      set count [split_far $net $master $prefix]
+    } else {
+      continue
+    }
     if {$count > 0} {
       incr split
       incr added $count
-      puts "$label: [$net getName] split by $count buffers at macro corners"
+      puts "$label: [$net getName] split by $count buffers"
     }
   }
   set_max_transition 10.0 [current_design]
   set_max_capacitance 10.0 [current_design]
-  puts "$label: [llength $nets] nets over the margin, $split of them across a macro split by $added buffers"
+  puts "$label: [llength $nets] nets over the margin, $split of them across a macro or long split by $added buffers"
   return $added
 }
