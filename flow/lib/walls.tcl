@@ -277,11 +277,29 @@ proc move_new_buffers {before label} {
   return $moved
 }
 
+# Move loads, each given as {iterm x y}, behind a new buffer at a point in
+# database units, fed from the net, and return the buffer
+proc split_buffer {net loads point master prefix} {
+  set block [ord::get_db_block]
+  set name ${prefix}_$::split_count
+  incr ::split_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
 # Drive the loads that a net has across a macro through buffers at the
 # macro corners that reach them clear, each buffer fed from the net's own
 # side. Returns the number of buffers added.
 proc split_across {net master prefix} {
-  set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     return 0
@@ -296,18 +314,7 @@ proc split_across {net master prefix} {
       puts "split: no macro corner reaches [llength $across] loads of [$net getName]"
       break
     }
-    set name ${prefix}_$::split_count
-    incr ::split_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation {*}$corner
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    foreach load $loads {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    set buffer [split_buffer $net $loads $corner $master $prefix]
     lappend kept [list [$buffer findITerm A] {*}$corner]
     set rest {}
     foreach load $across {
@@ -373,19 +380,7 @@ proc split_far {net master prefix} {
     puts "split: no place on the way to the far loads of [$net getName]"
     return 0
   }
-  set block [ord::get_db_block]
-  set name ${prefix}_$::split_count
-  incr ::split_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation {*}$best
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach load $far {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
+  split_buffer $net $far $best $master $prefix
   return 1
 }
 
