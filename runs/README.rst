@@ -156,3 +156,33 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.142 (53.2%)
      - ``release-1.1.rst``
+   * - corridor-1
+     - 837a40f, ``make final views`` in the checkout
+     - GDS and views; sign-off ``parasitics``, ``electrical``, ``slack`` and ``clocks`` only
+     - +0.114 (flow extraction, slow)
+     - 0.0
+     - +0.080 (flow, slow)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - not run
+     - 1.148 (53.4%)
+     - ``release-1.2.rst``
+   * - release-1.2
+     - 991229c
+     - ``make signoff`` from a fresh clone: GDS, views, three whole sign-off runs with ``--record``, project checks
+     - -0.060 (sign-off, slow)
+     - -0.09
+     - +0.094 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.147 (53.4%)
+     - ``release-1.2.rst``
+   * - eco-3
+     - 7a09751, ECO rounds and final stage by hand on release-1.2's ``5_route.odb``
+     - GDS; sign-off ``parasitics``, ``electrical``, ``slack`` and ``clocks``, clock-tree check
+     - +0.348 (sign-off, slow)
+     - 0.0
+     - +0.094 (sign-off, fast)
+     - 0 markers after both ECO rounds
+     - not run
+     - 1.148 (53.4%)
+     - ``release-1.2.rst``
