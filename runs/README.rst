@@ -178,11 +178,11 @@ Each row is one run of the flow on the full-size design. The records beside this
      - ``release-1.2.rst``
    * - eco-3
      - 7a09751, ECO rounds and final stage by hand on release-1.2's ``5_route.odb``
-     - GDS; sign-off ``parasitics``, ``electrical``, ``slack`` and ``clocks``, clock-tree check
+     - GDS; whole sign-off run without ``--record`` (29 passed, ``record`` failed), clock-tree check
      - +0.348 (sign-off, slow)
      - 0.0
      - +0.094 (sign-off, fast)
      - 0 markers after both ECO rounds
-     - not run
+     - 0 (DRC, LVS, router, antenna)
      - 1.148 (53.4%)
      - ``release-1.2.rst``

@@ -158,4 +158,13 @@ Run ``eco-3`` applied the ECO of commit ``7a09751`` (``ef39254`` and a refactor 
    PASS  insertion/clk/func/slow: 2.306 ns (limit 2.500 ns)
    PASS  sram_lead/clk/func/slow: 1.055 ns (line1) to 1.162 ns (hist1) ahead of the register mean 2.033 ns
 
-Both of release 1.2's misses are gone on that layout: setup +0.348 ns and no slew, load or fanout miss at any corner. It is not a release: neither revision B variant was built on it, and it was not one ``make signoff`` from a fresh clone.
+Both of release 1.2's misses are gone on that layout: setup +0.348 ns and no slew, load or fanout miss at any corner. A whole sign-off run of it followed, without ``--record`` and with its own ``--out``, from the clone of ``7a09751``::
+
+   SIGNOFF FAIL dcr (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   FAIL  record       15 of 16 items passed, 0 s
+           fail excepted_endpoints: 3276, recorded as 3270 (within 0.02)
+   PASS  drc          3 of 3 items passed, 2004 s
+   PASS  lvs          12 of 12 items passed, 713 s
+   memory: eco3-a peak 17.8 GB over its process tree, 2011 s, exit 1
+
+Every design check passed, DRC and LVS among them. ``record`` compared the figures with that clone's ``runs/signoff.csv``, which still held release 1.1's, and a run with ``--record`` writes them instead. It is not a release: neither revision B variant was built on it, and it was not one ``make signoff`` from a fresh clone.
