@@ -186,3 +186,13 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.148 (53.4%)
      - ``release-1.2.rst``
+   * - release-1.3
+     - 167cdf3
+     - ``make signoff`` from a fresh clone: GDS, views, three whole sign-off runs with ``--record`` (all SIGNOFF PASS), project checks
+     - +0.348 (sign-off, slow)
+     - 0.0
+     - +0.094 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.148 (53.4%)
+     - ``release-1.3.rst``
