@@ -99,5 +99,5 @@ What was not run or stays open
 
 * The nets between the two line channels still route about 1,300 um round the stack (review row CR-1). They meet their limits after the ECO's splits, but the cause in the floorplan is not removed.
 * The clock balance's 2,180 delay cells (finding L-12) were not restructured.
-* The mutation check's survivors (5 of the 50 drawn on revision A) have no answering test in this release.
+* The mutation check's five survivors on revision A have no answering test. Their effect at the ports is given in ``tb/README.rst``, section Surviving mutants, which was written after this run.
 * The SRAM-lead loop of the clock stage still overshoots by one delay cell before the routed lead settles in band.
