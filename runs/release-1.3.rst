@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Run ``release-1.3`` is ``make signoff`` on a fresh clone of commit ``167cdf3`` in ``/work/rel13``, beside the project's checkout so that sign-off's ``lock`` check compares the lock, with ``build`` a link to an empty folder under ``/var/cache``, at 8 threads. It built revision A from synthesis to GDS and views, ran revision A's sign-off and project checks while both revision B variants were built on it side by side, then the sign-offs of the full revision B (``dcr_revb``) and the flag-only variant (``dcr_revb_flag``), at most two at a time, all three with ``--record``. Nothing else ran on the machine until its sign-offs had finished. It took 8,287 s and ended with exit status 0. ``doc/layout.png`` is drawn from its final database and ``runs/signoff.csv`` holds its figures.
+Run ``release-1.3`` is ``make signoff`` on a fresh clone of commit ``167cdf3`` in ``/work/rel13``, beside the project's checkout so that sign-off's ``lock`` check compares the lock, with ``build`` a link to an empty folder under ``/var/cache``, at 8 threads. It built revision A from synthesis to GDS and views, ran revision A's sign-off and project checks while both revision B variants were built on it side by side, then the sign-offs of the full revision B (``dcr_revb``) and the flag-only variant (``dcr_revb_flag``), at most two at a time, all three with ``--record``. Beside it, only testbench simulations on two cores (under 4 GB) ran, during the two revision B sign-offs. It took 8,287 s and ended with exit status 0. ``doc/layout.png`` is drawn from its final database and ``runs/signoff.csv`` holds its figures.
 
 All three levels are signed off::
 
