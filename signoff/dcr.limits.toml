@@ -96,3 +96,12 @@ max = 7999
 figure = "die_area_um2"
 min = 3790000
 max = 3845000
+
+# Power recovery. Total power at the typical corner on the bench's workload
+# run was 85.6 mW in release 1.3 (commit 167cdf3). Its clock tree held 2,180
+# balance delay cells, which at about 0.042 pJ a cycle each in the typical
+# Liberty, with their loads, draw about 12 mW at 117.5 MHz. The bound is
+# 7.6 mW (9%) under release 1.3.
+[[goal]]
+figure = "power_mw"
+max = 78.0
