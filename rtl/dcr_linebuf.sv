@@ -27,26 +27,12 @@ module dcr_linebuf (
 
   // Input stage. The pixel unit's pin registers sit at the west-edge pins and
   // the line macros stand in two channels about 700 um long: channel 0 holds
-  // line0 and line1, channel 1 line2 and line3. The beat is formed here and
-  // loaded into one register set per channel, placed along that channel's pin
-  // row, so that every macro input pin is driven straight from a register of
-  // its own channel. The current-row registers take their own copy of the beat.
+  // line0 and line1, channel 1 line2 and line3. The beat is loaded into one
+  // register set per channel, placed along that channel's pin row, so that
+  // every macro input pin is driven straight from a register of its own
+  // channel. The current-row registers take their own copy of the beat.
   // The stage adds one cycle to the line buffer; the macros, the output
   // registers and the current row all see the beat in the same later cycle.
-
-  // Read the next column while this one is written, so that the ports never meet on one address.
-  // The old line in the written macro is read one beat before it is overwritten.
-  logic [7:0] read_addr;
-  logic [3:0] write_en;
-
-  assign read_addr = beat_eol ? 8'd0 : beat_col + 8'd1;
-
-  // write strobe of the ring slot
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      write_en[i] = beat_valid & (beat_line[1:0] == 2'(i));
-    end
-  end
 
   // channel registers, kept apart from their equal copies
   (* keep *) logic [1:0]       ch_valid_q;
@@ -55,8 +41,41 @@ module dcr_linebuf (
   (* keep *) logic [1:0][7:0]  ch_wr_addr_q;
   (* keep *) logic [1:0][31:0] ch_wr_data_q;
   (* keep *) logic [3:0]       ch_wr_en_q;
+  (* keep *) logic [1:0][7:0]  ch_col_q;
+  (* keep *) logic [1:0][1:0]  ch_slot_q;
 
+  // Give each channel its own column and ring-slot counters, copies of the
+  // pixel unit's column and of its line count modulo 4. Only the beat, its
+  // valid and its markers then reach both channels. Shared counters or a
+  // shared read address would need nets between the channels, which route
+  // round the stack.
   for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic [7:0] next_col;
+    logic [1:0] write_slot;
+
+    // Read the next column while this one is written, so that the ports never meet on one address.
+    // The old line in the written macro is read one beat before it is overwritten.
+    assign next_col = beat_eol ? 8'd0 : ch_col_q[c] + 8'd1;
+
+    // step the counters on accepted beats
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_col_q[c] <= 8'd0;
+        ch_slot_q[c] <= 2'd0;
+      end else if (beat_valid) begin
+        ch_col_q[c] <= next_col;
+        if (beat_eof) begin
+          ch_slot_q[c] <= 2'd0;
+        end else if (beat_eol) begin
+          ch_slot_q[c] <= ch_slot_q[c] + 2'd1;
+        end
+      end
+    end
+
+    // write strobes of the channel's two ring slots
+    assign write_slot[0] = beat_valid & (ch_slot_q[c] == 2'(2 * c));
+    assign write_slot[1] = beat_valid & (ch_slot_q[c] == 2'(2 * c + 1));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ch_valid_q[c] <= 1'b0;
@@ -65,13 +84,13 @@ module dcr_linebuf (
       end else begin
         ch_valid_q[c] <= beat_valid;
         ch_rd_en_q[c] <= beat_valid;
-        ch_wr_en_q[2*c +: 2] <= write_en[2*c +: 2];
+        ch_wr_en_q[2*c +: 2] <= write_slot;
       end
     end
 
     always_ff @(posedge clk) begin
-      ch_rd_addr_q[c] <= read_addr;
-      ch_wr_addr_q[c] <= beat_col;
+      ch_rd_addr_q[c] <= next_col;
+      ch_wr_addr_q[c] <= ch_col_q[c];
       ch_wr_data_q[c] <= beat_data;
     end
   end
