@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
-source $flow_root/lib/ties.tcl
 file mkdir $report_dir
 
 # Read the netlist
@@ -79,10 +78,6 @@ set hist_height [ord::dbu_to_microns [[[dict get $srams hist0] getMaster] getHei
 set hist_x [expr {max($line_corridor + $line_width + $detector_width, $core_width / 2 + 2 * $macro_halo)}]
 place_sram [dict get $srams hist0] $hist_x 0 [dict get $sram_orientation hist0]
 place_sram [dict get $srams hist1] $hist_x [expr {$core_height - $hist_height}] [dict get $sram_orientation hist1]
-
-# Share tie cells among at most eight loads, the fanout limit
-share_ties sg13g2_tielo L_LO 8 tie_low
-share_ties sg13g2_tiehi L_HI 8 tie_high
 
 # Cut rows under the SRAMs and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

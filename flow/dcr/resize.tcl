@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
+source $flow_root/lib/ties.tcl
 
 open_stage 3_2_spares
 set_thread_count $threads
@@ -34,6 +35,42 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Legalize, spares included
 detailed_placement
 optimize_mirroring
+
+# Bring the tie cells back to their loads, which legalization spread
+set ties {}
+foreach tie [[ord::get_db_block] getInsts] {
+  if {![regexp {^tie_(low|high)_\d+$} [$tie getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$tie getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  $tie setLocation {*}[tie_site [$tie getMaster] $loads]
+  dict set ties $tie 1
+}
+puts "resize: [dict size $ties] tie cells moved back to their loads"
+
+# Legalize the tie cells alone, every other cell locked
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $ties $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Fix the tie cells. Left loose, one was pushed 45 um off its loads by the
+# cells that the clock stage adds.
+foreach tie [dict keys $ties] {
+  $tie setPlacementStatus FIRM
+}
 check_placement -verbose
 puts "resize: placement legal"
 
