@@ -561,85 +561,321 @@ proc delay_pins {pins count prefix {master ""}} {
   }
 }
 
-# Balance the gated branches and the leaves up to a target near the latest
-# registers, with delay cells alone. Moving a branch up the tree loaded the
-# nets above it and made other branches later. A gated branch is padded by
-# its latest register, so that none passes the target, and its early leaves
-# get the rest in the next round. A net that also feeds further buffers
-# keeps its timing, and only its own early registers are padded, since a
-# pad there delayed whole subtrees that were already late.
-set pad_count 0
-set step $clock_pad_step
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  set leaves [register_arrivals]
-  set all [lsort -real [concat {*}[dict values $leaves]]]
-  if {$round == 0} {
-    set target [lindex $all [expr {int($clock_balance_percentile * [llength $all])}]]
+# Move each clock gate beside the first buffer of its branch. The walls
+# step moves that buffer to a channel entrance, and a gate left behind
+# drove up to 360 um of wire from its one-size cell (0.42 ns of slew).
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
   }
-  puts [format "clock: balance round %d, target %.3f ns, registers %.3f to %.3f ns" $round $target [lindex $all 0] [lindex $all end]]
-
-  # Group the leaves by gate
-  set domains {}
-  dict for {name arrivals} $leaves {
-    set root [domain_root [$block findNet $name]]
-    dict lappend domains [$root getName] {*}$arrivals
-  }
-
-  # Pad the early gates
-  set padded 0
-  set changed {}
-  dict for {root arrivals} $domains {
-    set driver [driver_of [$block findNet $root]]
-    if {$driver eq "" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set miss [expr {[tcl::mathfunc::max {*}$arrivals] - $target}]
-    if {$miss < -$clock_balance_window} {
-      set count [expr {max(1, int((-$miss - 0.03) / $step))}]
-      delay_input [[$driver getInst] findITerm CLK] $count
-      incr padded $count
-      dict set changed $root 1
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y) > 30 * $dbu} {
+    $inst setLocation [expr {$buffer_x - round(10 * $dbu)}] $buffer_y
+    incr gates_moved
+  }
+}
+puts "clock: $gates_moved clock gates moved beside their first buffer"
 
-  # Pad the early leaves of gates left alone
-  dict for {name arrivals} $leaves {
-    set net [$block findNet $name]
-    if {[dict exists $changed [[domain_root $net] getName]]} {
-      continue
-    }
+# Size the tree's buffers by their load. The tree builder put a buf_16 at
+# every level, and 1,100 of them, most driving a leaf of seven registers,
+# drew most of the clock power. Each now takes the smallest size in the
+# list whose load limit its net stays under, at placement parasitics.
+proc size_tree_buffers {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set resized [dict create]
+  foreach net [clock_nets clk] {
     set driver [driver_of $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
       continue
     }
-    set miss [expr {[mean $arrivals] - $target}]
-    if {$miss >= -$clock_balance_window} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(4|8|16)$} $master]} {
       continue
     }
-    set count [expr {max(1, int((-$miss - 0.03) / $step))}]
-    if {[feeds_tree $net]} {
-      set pins {}
+    set load [expr {1e15 * [[sta::find_net [$net getName]] capacitance [sta::cmd_scene] max]}]
+    foreach {size limit} $::clock_buffer_loads {
+      if {$load <= $limit} {
+        if {$size ne $master} {
+          $inst swapMaster [$::db findMaster $size]
+          dict incr resized $size
+        }
+        break
+      }
+    }
+  }
+  dict for {size count} $resized {
+    puts "clock: $count tree buffers sized to $size"
+  }
+}
+size_tree_buffers
+
+# Put a buffer in front of each group of tree cells that a tree net
+# reaches with a slow edge.
+# Routed round the stack, a net of the tree's west half ran 1,260 um to
+# six leaf buffers, and its far loads saw 0.58 ns of slew. The stage this
+# adds is taken back where the retap below finds the subtree late. The
+# gate tree is left alone, since a stage there delays whole gated branches.
+set tree_split 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach net [buffered_nets [$block findNet clk_regs]] {
+  if {![feeds_tree $net]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $clock_tree_slew} {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $iterm $x $y $slew]
+    }
+  }
+  set far [lsort -real -decreasing -index 3 $far]
+  foreach group [near_groups $far [expr {$clock_long_group * $dbu}]] {
+    if {[llength $group] < 2} {
+      continue
+    }
+    buffer_loads $net $group clktree_$tree_split
+    incr tree_split
+  }
+}
+puts "clock: $tree_split buffers in front of far groups on tree nets"
+
+# Return the clock input of a tree cell
+proc clock_input {inst} {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Walk the register tree of a port. Fill the parent of each tree cell
+# and register, and return the tree cells by level from the port.
+proc walk_tree {port} {
+  set ::parent [dict create]
+  set ::registers {}
+  set levels {}
+  set nets [list [list [[$::block findBTerm $port] getNet] "" 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net driver level
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-            [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend pins [list $iterm $x $y]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf_|slgcp|lgcp|dlygate)} $master]} {
+          dict set ::parent $inst $driver
+          dict lappend levels $level $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $inst [expr {$level + 1}]]
+            }
+          }
+        } elseif {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          dict set ::parent $inst $driver
+          lappend ::registers $inst
         }
       }
-
-      # Pad each group of nearby registers at its own place. One pad chain
-      # for registers 700 um apart drove the whole span from a buf_2.
-      foreach group [near_groups $pins [expr {$clock_cluster_diameter * $dbu}]] {
-        delay_pins [lmap pin $group {lindex $pin 0}] $count clk_direct_$pad_count
-        incr pad_count
-      }
-    } else {
-      delay_input [[$driver getInst] findITerm A] $count
     }
-    incr padded $count
+    set nets $next
   }
-  puts "clock: $padded delay cells added"
+  return $levels
 }
+
+# Gather the earliest and latest register arrival below each tree cell
+proc subtree_spans {} {
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set spans [dict create]
+  set all {}
+  foreach inst $::registers {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend all $arrival
+    set cell [dict get $::parent $inst]
+    while {$cell ne ""} {
+      if {[dict exists $spans $cell]} {
+        lassign [dict get $spans $cell] low high
+        dict set spans $cell [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set spans $cell [list $arrival $arrival]
+      }
+      set cell [dict get $::parent $cell]
+    }
+  }
+  return [list $spans [lsort -real $all]]
+}
+
+proc input_arrival {inst} {
+  set iterm [clock_input $inst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Tap late subtrees higher. A subtree whose earliest register is later
+# than the window's top is driven from the net above its driver, which
+# takes one stage off its registers and leaves the rest of the tree alone.
+# The fanout limit caps the loads of that net, and the subtree must lie
+# near one of its pins, so that the net grows by a short wire alone.
+set window_top 0
+set retapped 0
+for {set round 0} {$round < $clock_retap_rounds} {incr round} {
+  set levels [walk_tree clk]
+  lassign [subtree_spans] spans all
+  if {$round == 0} {
+    set window_top [lindex $all [expr {int($clock_retap_percentile * [llength $all])}]]
+  }
+  puts [format "clock: retap round %d, window %.3f to %.3f ns, registers %.3f to %.3f ns" $round [expr {$window_top - $clock_balance_window}] $window_top [lindex $all 0] [lindex $all end]]
+  set moved {}
+  set count 0
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set driver [dict get $::parent $inst]
+      if {$driver eq "" || ![dict exists $spans $inst]} {
+        continue
+      }
+      set above [dict get $::parent $driver]
+      set skip 0
+      foreach cell [list $inst $driver $above] {
+        if {[dict exists $moved $cell]} {
+          set skip 1
+        }
+      }
+      if {$skip || $above eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [dict get $spans $inst] low high
+      if {$low <= $window_top} {
+        continue
+      }
+      set upper [[clock_input $driver] getNet]
+      if {[load_count $upper] >= $clock_cluster_size} {
+        continue
+      }
+      lassign [[clock_input $inst] getAvgXY] found x y
+      set reach 1e12
+      foreach iterm [$upper getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set reach [expr {min($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$reach > $clock_long_group * $dbu} {
+        continue
+      }
+      set gain [expr {[input_arrival $inst] - [input_arrival $driver]}]
+      if {$low - $gain < $window_top - $clock_balance_window} {
+        continue
+      }
+      set iterm [clock_input $inst]
+      $iterm disconnect
+      $iterm connect $upper
+      dict set moved $inst 1
+      dict set moved $driver 1
+      incr count
+      puts [format "clock: %s taps %s, its registers %.3f to %.3f ns" [$inst getName] [$upper getName] $low $high]
+    }
+  }
+  incr retapped $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "clock: $retapped subtrees tapped higher"
+
+# Pad the early subtrees at their roots. Each takes delay cells up to the
+# window, as many as its latest register leaves room for.
+set pad_count 0
+set step $clock_pad_step
+lassign [subtree_spans] spans all
+set window_top [lindex $all [expr {min([llength $all] - 1, int($clock_balance_percentile * [llength $all]))}]]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set levels [walk_tree clk]
+  lassign [subtree_spans] spans all
+  set window_low [expr {$window_top - $clock_balance_window}]
+  puts [format "clock: balance round %d, window %.3f to %.3f ns, registers %.3f to %.3f ns" $round $window_low $window_top [lindex $all 0] [lindex $all end]]
+  set padded {}
+  set added 0
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      if {![dict exists $spans $inst]} {
+        continue
+      }
+      set skip 0
+      set cell [dict get $::parent $inst]
+      while {$cell ne ""} {
+        if {[dict exists $padded $cell]} {
+          set skip 1
+          break
+        }
+        set cell [dict get $::parent $cell]
+      }
+      if {$skip} {
+        continue
+      }
+      lassign [dict get $spans $inst] low high
+      if {$low >= $window_low} {
+        continue
+      }
+      set need [expr {int(ceil(($window_low - $low) / $step))}]
+      set room [expr {int(floor(($window_top - $high) / $step))}]
+      set count [expr {min($need, $room)}]
+      if {$count < 1} {
+        continue
+      }
+      delay_input [clock_input $inst] $count
+      dict set padded $inst 1
+      incr added $count
+    }
+  }
+  puts "clock: $added delay cells added"
+  if {$added == 0} {
+    break
+  }
+}
+
+# Pad the registers that sit early on a net with tree cells, in groups
+set levels [walk_tree clk]
+lassign [subtree_spans] spans all
+set window_low [expr {$window_top - $clock_balance_window}]
+set direct 0
+set by_net {}
+foreach inst $::registers {
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$arrival < $window_low} {
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_net [[$iterm getNet] getName] [list $iterm $x $y $arrival]
+  }
+}
+dict for {name pins} $by_net {
+  foreach group [near_groups $pins [expr {$clock_cluster_diameter * $dbu}]] {
+    set low [tcl::mathfunc::min {*}[lmap pin $group {lindex $pin 3}]]
+    set count [expr {int(ceil(($window_low - $low) / $step))}]
+    delay_pins [lmap pin $group {lindex $pin 0}] $count clk_direct_$direct
+    incr direct
+    incr pad_count $count
+  }
+}
+lassign [subtree_spans] spans all
+puts [format "clock: after the balance, registers %.3f to %.3f ns, %d direct pad groups" [lindex $all 0] [lindex $all end] $direct]
 
 # Hang each spare flop on the nearest design leaf that has room for a
 # load, after the balance, so that no delay cell is put in front of spares
@@ -770,8 +1006,9 @@ dict for {name pins} $by_sram {
 }
 puts "clock: SRAM branch of $index chains, $stages repeaters each"
 
-# Return the mean late arrival at the design registers of clk and the
-# mean late arrival at the SRAM clock pins, at the slow corner
+# Return the mean late arrival at the design registers of clk, and the
+# middle, earliest and latest late arrival at the SRAM clock pins, at the
+# slow corner
 proc clock_latencies {} {
   detailed_placement
   set_propagated_clock [all_clocks]
@@ -790,12 +1027,14 @@ proc clock_latencies {} {
     set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
     incr register_count
   }
-  set sram_sum 0.0
+  set sram_arrivals {}
   foreach iterm $::sram_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set sram_sum [expr {$sram_sum + [get_property $pin arrival_max_rise]}]
+    lappend sram_arrivals [get_property $pin arrival_max_rise]
   }
-  return [list [expr {$register_sum / $register_count}] [expr {$sram_sum / [llength $::sram_pins]}]]
+  set earliest [tcl::mathfunc::min {*}$sram_arrivals]
+  set latest [tcl::mathfunc::max {*}$sram_arrivals]
+  return [list [expr {$register_sum / $register_count}] [expr {($earliest + $latest) / 2.0}] $earliest $latest]
 }
 
 # Even out the SRAM chains. Their wires run from 0.3 to 2.4 mm, so the
@@ -813,7 +1052,7 @@ for {set round 0} {$round < 2} {incr round} {
   set index 0
   dict for {name pins} $by_sram {
     set arrival [dict get $sram_arrivals $name]
-    set count [expr {int(($sram_latest - $clock_sram_spread - $arrival) / $clock_sram_pad_step + 0.5)}]
+    set count [expr {int(ceil(($sram_latest - $clock_sram_spread - $arrival) / $clock_sram_pad_step))}]
     puts [format "clock: %s at %.3f ns, %d delay cells" $name $arrival [expr {max(0, $count)}]]
     if {$count > 0} {
       delay_pins [dict get $by_sram $name] $count clk_even_sram_${round}_$index $clock_sram_pad_cell
@@ -822,45 +1061,75 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 
-# Set the SRAM lead. The late arrivals carry the 5% derate, so the target
-# is scaled to match. Delay the register branch where the lead is short,
-# and the SRAM branch where it is long.
+# Set the SRAM lead, from the register mean to the middle of the SRAM pins'
+# spread. The late arrivals carry the 5% derate, so the target is scaled to
+# match. One chain of delay cells goes in front of the
+# register trunk where the lead is short, or of the SRAM branch where it is
+# long, a cell at a time. A cell that takes the lead farther from the
+# target than it was is taken out again, which ends the loop one cell
+# short of an overshoot.
+proc remove_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set target [expr {1.05 * $sram_lead}]
-set step $clock_delay_step
-set sram_head $sram_root
 lassign [clock_latencies] register_mean sram_mean
 set lead [expr {$register_mean - $sram_mean}]
-for {set round 0} {$round < 6} {incr round} {
-  puts [format "clock: register mean %.3f ns, SRAM mean %.3f ns, lead %.3f ns" $register_mean $sram_mean $lead]
-  set miss [expr {$target - $lead}]
-  if {abs($miss) < $sram_lead_tolerance} {
-    break
-  }
-  set count [expr {max(1, round(abs($miss) / $step))}]
-  if {$miss > 0} {
+puts [format "clock: register mean %.3f ns, SRAM middle %.3f ns, lead %.3f ns" $register_mean $sram_mean $lead]
+set sram_head $sram_root
+set side [expr {$lead < $target ? "register" : "sram"}]
+set lead_cells 0
+while {abs($target - $lead) >= $sram_lead_tolerance && $lead_cells < $clock_lead_cells} {
+  set name clk_lead_${side}_$lead_cells
+  if {$side eq "register"} {
     set pins {}
     foreach iterm [$clock_net getITerms] {
       if {[$iterm getInst] ne $sram_head && [$iterm isInputSignal]} {
         lappend pins $iterm
       }
     }
-    delay_pins $pins $count clk_delay_register_$round $clock_lead_cell
-    puts "clock: $count delay cells ahead of the register tree"
+    delay_pins $pins 1 $name $clock_lead_cell
   } else {
-    delay_pins [list [$sram_head findITerm A]] $count clk_delay_sram_$round $clock_lead_cell
-    set sram_head [$block findInst clk_delay_sram_${round}_0]
-    puts "clock: $count delay cells ahead of the SRAM branch"
+    delay_pins [list [$sram_head findITerm A]] 1 $name $clock_lead_cell
+    set sram_head [$block findInst ${name}_0]
   }
-
-  # Learn the step from what the cells did
   lassign [clock_latencies] register_mean sram_mean
-  set change [expr {abs(($register_mean - $sram_mean) - $lead)}]
-  set step [expr {max(0.05, $change / $count)}]
+  set last $lead
   set lead [expr {$register_mean - $sram_mean}]
+  puts [format "clock: %s ahead of the %s branch, register mean %.3f ns, SRAM middle %.3f ns, lead %.3f ns" ${name}_0 $side $register_mean $sram_mean $lead]
+  if {abs($target - $lead) > abs($target - $last)} {
+    set cell [$block findInst ${name}_0]
+    if {$side eq "sram"} {
+      set sram_head [[lindex [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    }
+    remove_cell $cell
+    set lead $last
+    puts "clock: ${name}_0 taken out again"
+    break
+  }
+  incr lead_cells
 }
-set miss [expr {$target - $lead}]
-if {abs($miss) >= $sram_lead_tolerance} {
-  error "clock: SRAM lead [format %.3f $lead] ns missed its target after $round rounds"
+lassign [clock_latencies] register_mean sram_mean earliest latest
+set lead [expr {$register_mean - $sram_mean}]
+set lead_low [expr {$register_mean - $latest}]
+set lead_high [expr {$register_mean - $earliest}]
+puts [format "clock: SRAM lead %.3f ns for a target of %.3f ns, %.3f to %.3f ns over the pins, %d delay cells" $lead $target $lead_low $lead_high $lead_cells]
+if {abs($target - $lead) >= $sram_lead_tolerance} {
+  error "clock: SRAM lead [format %.3f $lead] ns missed its target"
+}
+
+# Hold every SRAM pin inside the band, scaled by the derate like the target
+if {$lead_low < 1.05 * $sram_lead_low || $lead_high > 1.05 * $sram_lead_high} {
+  error [format "clock: SRAM leads %.3f to %.3f ns leave the band of %.2f to %.2f ns" $lead_low $lead_high $sram_lead_low $sram_lead_high]
 }
 
 # Legalize the new clock cells and put them on the supplies

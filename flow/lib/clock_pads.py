@@ -1,4 +1,5 @@
-# Count the balance's delay cells by tree level and by subtree. The level
+# Count the delay cells of the clock tree by level and by subtree, the
+# tree builder's own latency buffers among them. The level
 # of a cell is the number of buffers, gates and delay cells between it and
 # the clock port; the subtree is the clock gate that it lies under, or the
 # ungated tree, and the branch is its ancestor at a given level (4 unless
@@ -11,7 +12,7 @@ import sys
 
 import odb
 
-PAD = re.compile(r"^(clk_pad_|clk_direct_|clk_even_sram_|clk_lead)")
+PAD = re.compile(r"^(clk_pad_|clk_direct_|clk_even_sram_|clk_lead|delaybuf_)")
 
 
 def main():
