@@ -27,13 +27,13 @@ TIME := /usr/bin/time -f "run: %e s, %M kB peak"
 # Inputs of each stage, hashed for the content stamps
 SETUP := $(FLOW)/setup.tcl $(LIB)/load.tcl $(LIB)/checks.tcl
 SYNTH_INPUTS := $(DCR_RTL) $(FLOW)/setup.tcl $(FLOW)/synth.tcl $(LIB)/cell_count.tcl $(LIB)/abc_delay.script
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(DCR_SDC) $(SETUP) $(LIB)/ties.tcl $(FLOW)/floorplan.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(DCR_SDC) $(SETUP) $(FLOW)/floorplan.tcl
 PINS_INPUTS := $(BUILD)/2_1_floorplan.odb constraints/dcr_pins.csv $(SETUP) $(FLOW)/pins.tcl
 SCAN_INPUTS := $(BUILD)/2_2_pins.odb $(SETUP) $(FLOW)/scan.tcl
 PDN_INPUTS := $(BUILD)/2_3_scan.odb $(SETUP) $(FLOW)/pdn.tcl
-GLOBAL_INPUTS := $(BUILD)/2_4_pdn.odb $(DCR_SDC) $(SETUP) $(FLOW)/place.tcl
+GLOBAL_INPUTS := $(BUILD)/2_4_pdn.odb $(DCR_SDC) $(SETUP) $(LIB)/ties.tcl $(FLOW)/place.tcl
 SPARES_INPUTS := $(BUILD)/3_1_global.odb $(SETUP) $(FLOW)/spares.tcl
-RESIZE_INPUTS := $(BUILD)/3_2_spares.odb $(DCR_SDC) $(SETUP) $(FLOW)/resize.tcl
+RESIZE_INPUTS := $(BUILD)/3_2_spares.odb $(DCR_SDC) $(SETUP) $(LIB)/ties.tcl $(FLOW)/resize.tcl
 REPORT_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/report_place.tcl
 STITCH_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/stitch.tcl
 CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl $(LIB)/walls.tcl
@@ -84,7 +84,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	$(TIME) $(YOSYS) -c $(FLOW)/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | $(call show,synth)
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(TIME) $(OPENROAD) $(FLOW)/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log | $(call show,floorplan|ties|check_macros)
+	$(TIME) $(OPENROAD) $(FLOW)/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log | $(call show,floorplan|check_macros)
 
 $(BUILD)/2_2_pins.odb: $(STAMPS)/pins.sum
 	$(TIME) $(OPENROAD) $(FLOW)/pins.tcl 2>&1 | tee $(LOGS)/2_2_pins.log | $(call show,pins|check_pins)
@@ -96,7 +96,7 @@ $(BUILD)/2_4_pdn.odb: $(STAMPS)/pdn.sum
 	$(TIME) $(OPENROAD) $(FLOW)/pdn.tcl 2>&1 | tee $(LOGS)/2_4_pdn.log | $(call show,check_supplies)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global.sum
-	$(TIME) $(OPENROAD_PLACE) $(FLOW)/place.tcl 2>&1 | tee $(LOGS)/3_1_global.log | $(call show,place)
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/place.tcl 2>&1 | tee $(LOGS)/3_1_global.log | $(call show,place|ties)
 
 $(BUILD)/3_2_spares.odb: $(STAMPS)/spares.sum
 	$(TIME) $(OPENROAD) $(FLOW)/spares.tcl 2>&1 | tee $(LOGS)/3_2_spares.log | $(call show,spares|check_spares)
@@ -261,3 +261,32 @@ include eco/revb_layout.mk
 
 clean:
 	rm -rf $(BUILD) $(REVB_DIR) $(REVB_FLAG_DIR) build/signoff_slots
+
+# Power by group at the typical corner, on a stage's database with the
+# activity of sign-off's workload run. A routed stage reads its typical
+# SPEF and an earlier one, such as 4_1_clock, the placement estimate.
+POWER_STAGE ?= final
+POWER_DB ?= $(BUILD)/$(POWER_STAGE).odb
+POWER_SPEF ?= $(if $(filter 5_route 6_0_eco final,$(POWER_STAGE)),$(BUILD)/$(POWER_STAGE)_typ.spef)
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(LOGS)
+	DCR_POWER_DB=$(POWER_DB) DCR_POWER_SPEF=$(POWER_SPEF) DCR_POWER_ACTIVITY=$(POWER_ACTIVITY) DCR_POWER_SIGNOFF=$(POWER_SIGNOFF) \
+	  $(TIME) openroad -no_init -exit -threads 2 $(LIB)/power_split.tcl 2>&1 | tee $(LOGS)/power_$(POWER_STAGE).log | $(call show,power)
+	@cat $(REPORTS)/power_$(basename $(notdir $(POWER_DB))).txt
+
+# Proof that both line-buffer channels count as the pixel unit does
+.PHONY: formal-copies
+
+formal-copies:
+	python3 tests/formal/linebuf_copies.py
+
+# Proofs of the bench's surviving mutants, each with a sanity run that must fail
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	tests/mutants/prove.sh $(BUILD)/mutants

@@ -162,7 +162,7 @@ The routing corridor west of the line stack (finding L-11 of the ``release-1.1``
    * - CR-1
      - The corridor serves only nets whose cells lie near the stack's west end. Placement does not see the SRAMs' obstruction, and each channel's input registers were held at the mean of their SRAM pins, about 380 um east of the stack's west end. The nets that feed both channels' registers (read address, read and write enables, column) then run about 1,100 um round either end: ``u_linebuf.read_addr[7]``, 439 um of HPWL, took 1,375 um on a global route of the new placement, about 320 fF on the driver that failed its load limit in release 1.1. 87 stack-crossing nets stayed over 1.5 times their HPWL (158 on release 1.1's placement).
      - high
-     - Not fixed. A run that held the channel input registers a quarter of the way from the stack's west end to their pins cut the global route's detour list from 340 to 291 nets and took the line-buffer nets off it, but the crowded channel-0 mouth gave the pixel input paths 0.74 ns more delay before repair and left -0.172 ns after repair, against -0.022 ns with the registers at their pins. Repair buffers that stand across a macro are now moved to the macro corner on their loads' side (``move_to_clear`` in ``flow/lib/walls.tcl``), which splits such nets at the corridor mouths. The nets between the channels still route about 1,300 um.
+     - Each channel counts its own column and ring slot from the accepted-beat strobe and the beat's end-of-line and end-of-frame flags, and forms its own read address and write enables from them (plan section Line buffer). No control net of the line buffer joins the two channels. Only the beat's data, its strobe and its two flags reach both, through the corridor. Placement holds each channel's counters beside its input registers, which stay at their pins, because a run that held the input registers near the stack's west end instead left the pixel input paths at -0.172 ns after repair. Repair buffers that stand across a macro are still moved to the macro corner on their loads' side (``move_to_clear`` in ``flow/lib/walls.tcl``).
      - ``route_detours.txt`` of the flow's global route in the release record; sign-off ``electrical`` at every corner
    * - CR-2
      - The plan counted 13 clock nets at the narrowest cut, where 5 cross it, and took Metal4 as free of the grid, where the via stacks under the two TopMetal1 straps take 11 tracks. The corridor needs 149 tracks, not 157, and has 203, not 212.
@@ -180,3 +180,33 @@ The routing corridor west of the line stack (finding L-11 of the ``release-1.1``
      - The blockages take their edges from the placed SRAM outlines, as the corridor's does.
      - the blockage list of the floorplan database; ``keepout/cells`` of ``scripts/check_floorplan.py``
 
+
+Clock tree and line-buffer copies
+---------------------------------
+
+The clock-tree steps of the plan's Clocks and resets section and the per-channel column and ring-slot copies of its Line buffer section were read against the requirements before the flow ran, with cases worked on the tree database of a run in progress (``4_1_clock`` and ``4_clock``, placement parasitics with the clock RC that the clock step uses). That run was synthesized before the line-buffer change, so its layout holds no channel copies. The copies were proved equal to the pixel unit's column and line count, and the input-stage registers equal to those of the previous release, in every cycle from reset, by a k-induction proof of ``dcr_pix_in`` and ``dcr_linebuf`` with free stream inputs and free ``rst_n``. A copy whose slot also cleared on a line start failed that proof. Cases that held are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW-1
+     - The lead loop and its final check use the mean of the 14 SRAM clock pins, 12 of which belong to the six two-port macros, so a single-pin macro far from the port can sit well outside the mean. On ``4_clock`` at the slow corner the register mean is 2.006 ns and the pin leads run from 0.947 ns (``dots1``) to 1.063 ns (``dots0``). The loop accepts a mean up to 0.05 ns below its target, which puts ``dots1`` near 0.93 ns, and with the platform clock RC ``dots1`` reads 0.808 ns. No step of the flow looks at a single pin, so such a miss is found only at sign-off, as on ``route-2`` (0.875 ns at one pin).
+     - medium
+     - The loop aims the middle of the lowest and highest pin lead at the target, and the clock step fails when any SRAM clock pin lies outside 0.9 to 1.2 ns, scaled by the late derate. Each round prints the lead, and the last line gives the span over the pins (1.095 to 1.172 ns at placement, with the derate, on the clock step's trial on release 1.4's placement).
+     - ``scripts/check_clock_tree.py`` on the routed run with the sign-off SPEF, both modes at slow. The clock step's own lead line for every pin
+   * - PW-2
+     - Step 2 evens the SRAM chains to within 0.08 ns of the latest, but a chain gets a pad only when its miss beyond 0.08 ns is at least half a pad step (0.06 ns), so chains up to 0.14 ns early are left alone. In ``4_1_clock`` ``line3`` (1.089 ns) and ``hist0`` (1.087 ns) stay 0.095 and 0.097 ns under ``dots1`` (1.184 ns) with no pad, and that spread goes straight into the lead window of PW-1.
+     - low
+     - The pad count rounds the miss beyond the spread up, so that every chain ends within 0.08 ns of the latest. On the same trial ``hist0`` took a third pad in the second round, and the chains ended at 1.087 to 1.192 ns.
+     - the clock log's chain arrivals after the second round, ``scripts/check_clock_tree.py`` lead per pin
+   * - PW-3
+     - A retap adds a load to the net above its driver. Only the moved subtree is checked, and that net's buffer was sized for its earlier load. The other loads then arrive later, and a later round retaps them onto the same net. In ``4_1_clock`` leaves 7, 9 and 8 were retapped onto ``clknet_7_4__leaf_clk_regs`` in three rounds, at 2.108, 2.114 and 2.159 ns, and the latest register went from 2.130 to 2.169 ns before any pad. The retap also lands subtrees down to 1.79 ns, under the balance window's low edge of 1.883 ns, so they are padded back at their roots. The balanced tree still spans 1.884 to 2.105 ns at placement.
+     - low
+     - Not taken. A second sizing pass after the retaps was tried: it resized 207 buffers, mostly to smaller sizes, because the leaves' new input pins had lowered the loads of the levels above, and the balanced tree then spanned 1.946 to 2.263 ns instead of 1.884 to 2.105 ns. The retaps stay as they are, and the pads at the subtree roots take up what they leave early.
+     - the clock log's retap and balance lines, ``scripts/check_clock_tree.py`` skew on the routed run

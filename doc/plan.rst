@@ -182,7 +182,7 @@ Pipeline
 unit                 structure
 ===================  ================================================================================================================================================================================
 ``dcr_pix_in``       registers at the pins for data, valid and the three flags, the ready register, line and frame counters, the beat
-``dcr_linebuf``      input registers for each line channel and the current row, four 256-word line SRAMs as a ring read one beat ahead of the write, output registers at the pins
+``dcr_linebuf``      input registers, column and ring-slot counters for each line channel and the current row, four 256-word line SRAMs as a ring read one beat ahead of the write, output registers at the pins
 ``dcr_window``       5 rows by 12 columns, clock-gated by accepted beats. A beat is tested when the next beat arrives, and a line's last beat in the cycle after it
 ``dcr_detect_lane``  four lanes, one per centre of a beat, pipelined for the ring and core sums, the minimum test and the offsets
 ``dcr_dotlist``      compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
@@ -202,20 +202,38 @@ The read-modify-write of a bank compares and bypasses on the 9-bit word address 
 Line buffer
 ~~~~~~~~~~~
 
-The four line SRAMs stand in two channels of about 700 um, 120 um east of the west edge beyond the routing corridor: ``line0`` and ``line1`` face channel 0, ``line2`` and ``line3`` channel 1. The pixel pins sit at the west end, so one register cannot both take the pins and drive 128 data inputs, the write enables and the read address along both channels. The beat is therefore formed from the pin registers and the counters and loaded into an input stage, in which each channel has its own register set, placed along its pin row.
+The four line SRAMs stand in two channels of about 700 um, 120 um east of the west edge beyond the routing corridor: ``line0`` and ``line1`` face channel 0, ``line2`` and ``line3`` channel 1. The pixel pins sit at the west end, so one register cannot both take the pins and drive 128 data inputs, the write enables and the read address along both channels. The beat is therefore loaded from the pin registers into an input stage, in which each channel has its own register set, placed along its pin row. Each channel also keeps its own copy of the column and of the ring slot, so that every register that drives a channel's macros is computed within that channel.
 
-=====================  =====  ====================================================================
+=====================  =====  ==============================================================================
 register               bits   drives
-=====================  =====  ====================================================================
+=====================  =====  ==============================================================================
 ``ch_wr_data_q[c]``    32     ``B_DIN`` of both macros of channel ``c``
 ``ch_wr_addr_q[c]``    8      ``B_ADDR`` of both macros, the column of the beat
 ``ch_wr_en_q[i]``      1      ``B_MEN`` and ``B_WEN`` of ``line<i>``, set for the beat's ring slot
 ``ch_rd_addr_q[c]``    8      ``A_ADDR`` of both macros, the next column, or 0 after a line end
 ``ch_rd_en_q[c]``      1      ``A_MEN`` and ``A_REN`` of both macros
 ``ch_valid_q[c]``      1      the enables of the two output-register gates of channel ``c``
-=====================  =====  ====================================================================
+``ch_col_q[c]``        8      ``ch_wr_addr_q[c]`` and ``ch_rd_addr_q[c]``, the column that the next beat takes
+``ch_slot_q[c]``       2      the two ``ch_wr_en_q`` of channel ``c``, the ring slot (line count modulo 4)
+=====================  =====  ==============================================================================
 
-Every macro input is driven straight from one of these registers, with no logic in between. The current-row registers take their own copy of the beat (``cur_*_q``, 56 bits), so that all five rows reach the window in the same cycle. The enables and valids are reset. The data, the addresses and the current-row flags are not, because the enables keep the macros and the current-row gate idle until the first beat.
+Every macro input is driven straight from one of these registers, with no logic in between. The current-row registers take their own copy of the beat (``cur_*_q``, 56 bits), so that all five rows reach the window in the same cycle. The enables, valids and counters are reset. The data, the addresses and the current-row flags are not, because the enables keep the macros and the current-row gate idle until the first beat.
+
+The read address and the write enables of a channel come from that channel's own ``ch_col_q`` and ``ch_slot_q``. In the line buffer, the pixel unit's column and line count reach only the current-row registers. A net that joined the registers of both channels would have to run round one end of the stack, because the macros leave no vertical track across it. The only nets that reach both channels are the beat's data, the accepted-beat strobe (``beat_valid``) and the beat's end-of-line and end-of-frame flags, and they come through the corridor from the pixel unit. Synthesis keeps both copies, because their signals carry ``keep``. Placement holds each channel's counters beside that channel's input registers. The placer does not see the stack's obstruction, and a counter left free can land in the other channel, whose nets then run round the stack.
+
+Both copies count exactly as the pixel unit's column and line count do, from the same strobe and flags:
+
+=====================================  ==============  ==============
+event                                  ``ch_col_q``    ``ch_slot_q``
+=====================================  ==============  ==============
+``rst_n``                              0               0
+accepted beat with the frame's end     0               0
+accepted beat with a line's end        0               plus 1
+any other accepted beat                plus 1          held
+no accepted beat                       held            held
+=====================================  ==============  ==============
+
+The copies therefore equal each other and the pixel unit's counters in every cycle. They are cleared by the same synchronized ``rst_n`` as the pixel unit, so they leave reset together. They move only on the accepted-beat strobe, so a gap in ``pix_valid`` or a low ``pix_ready`` holds every copy at once. A ``rst_n`` alone in mid-line returns all of them to 0 in the same cycle, and the beats offered before the next ``pix_sof`` are discarded without moving them, so the next frame starts at column 0 and slot 0 in both channels. Scan shift loads the counters like any other register, and the reset that follows a test makes them equal again.
 
 The stage adds one cycle between an accepted beat and the window, and the line buffer then works as before, one cycle later. Two cycles after beat ``k`` of a line is accepted at the pins, port B writes column ``k`` of the line's slot, port A reads column ``k + 1`` of all four macros, and the output registers load the words that the previous read left at ``A_DOUT``. The ports therefore never meet on one address, and the old line in the written macro is still read one beat before it is overwritten. The valids are the accepted-beat strobe delayed by one cycle, so the output registers and the current row load only on accepted beats, and a gap in ``pix_valid`` at any beat of a line holds the rows and the column together. Nothing behind the stage stalls it.
 
@@ -233,7 +251,44 @@ clock        period   reaches
 ``clk_reg``  20 ns    the port front end, from the north edge beside the register pins. Asynchronous to ``clk``
 ===========  =======  =========================================================================================
 
-In mode ``shift`` (``scan_en`` and ``scan_mode`` high) both clocks run at 40 ns. Clock gates sit on the window rows, the line-buffer output registers, the vote lanes' predecessor registers and the decode datapath, with ``scan_en`` as their test enable.
+In mode ``shift`` (``scan_en`` and ``scan_mode`` high) both clocks run at 40 ns.
+
+Register groups that hold their value on most cycles are clocked through ``dcr_clock_gate``. The table lists every gate with its register count from synthesis, 104 gates over 3,896 of the 7,196 ``clk`` registers. The test enable of every gate is ``scan_en``, so the gated registers shift in their chains like the others. Each enable is a register or a short decode of registers, because it must meet setup against the gate's early clock, and no enable comes from a port. A group with a synchronous clear (``dec_start``, ``peak_start``, ``sums_clear``) has the clear in its enable. The asynchronous reset reaches a gated register through its reset pin. The register file ``dcr_regs`` stays on ``clk``. Its registers are read for their reset values, and a gated register whose synchronized reset is already low when a simulation starts sees no reset edge and keeps its start value.
+
+==============================================  ================================================  =========  ============================================================================================
+group                                           gate                                              registers  enable
+==============================================  ================================================  =========  ============================================================================================
+window rows                                     ``u_window.u_gate``                               400        ``shift``, an accepted beat
+line-buffer output registers, one gate a macro  ``u_linebuf.g_out[0:3].u_gate``                   4 x 32     ``ch_valid_q`` of the macro's channel
+current row and beat flags                      ``u_linebuf.u_beat_gate``                         55         ``cur_valid_q``
+dot FIFO, one gate an entry                     ``u_dotlist.g_entry[0:31].u_entry_gate``          32 x 34    ``push_first`` with ``write_ptr`` at the entry, or ``push_second`` with ``second_ptr`` at it
+vote settings                                   ``u_vote.u_settings_gate``                        88         ``vote_start``
+last dot position                               ``u_vote.u_last_gate``                            24         ``arriving[1]``
+step queue, one gate an entry                   ``u_vote.g_queue[0:3].u_entry_gate``              4 x 27     ``arriving[1]`` with ``queue_tail`` at the entry
+next step                                       ``u_vote.u_step_gate``                            27         ``pop``
+lane predecessor                                ``u_vote.g_lane[*].u_lane.u_pred_gate``           24 x 28    ``shift`` or ``flush``
+lane result                                     ``u_vote.g_lane[*].u_lane.u_result_gate``         24 x 13    ``load``
+peak bin and count, one gate a bank             ``u_peak.u_peak0_gate``, ``u_peak.u_peak1_gate``  2 x 26     ``peak_start``, or ``scanning`` and ``take0`` (``take1``)
+neighbour sums                                  ``u_peak.u_sums_gate``                            38         ``sums_clear`` or ``term_valid``
+divider                                         ``u_peak.u_divider.u_step_gate``                  47         ``start`` or ``running``
+lattice vector components                       ``u_peak.g_vector[0:3].u_vector_gate``            4 x 27     ``dec_start`` or ``component[k]``
+matrix inverse                                  ``u_lattice.u_inv_gate``                          207        ``inv_active``
+inverse matrix                                  ``u_lattice.u_m_gate``                            72         ``m_store``
+transform datapath                              ``u_lattice.u_xform_gate``                        470        ``xform_active``
+==============================================  ================================================  =========  ============================================================================================
+
+The clock tree of ``clk`` is built from placement in these steps:
+
+#. The tree builder clusters the registers into leaves of at most seven sinks, one under the Liberty fanout limit of eight, so that every leaf has room for a spare flop. Clock gates get a tree of their own above their branches.
+#. The SRAM clock pins are taken off the tree and get a branch of their own from a buffer at the ``clk`` port: one chain a macro, each with the same number of repeaters, evened to within 0.08 ns of the latest.
+#. Each clock gate stands beside the first buffer of its branch, so that the one-size gate cell drives a short wire.
+#. Each tree buffer takes the smallest size whose load limit its net stays under: ``sg13g2_buf_4`` up to 50 fF, ``sg13g2_buf_8`` up to 110 fF and ``sg13g2_buf_16`` above. Most leaves drive seven registers and take a ``buf_4``.
+#. A tree net whose edge at a tree cell is slower than 0.2 ns, such as a net that runs from a channel mouth into a line channel, gets a buffer in front of each group of such loads.
+#. A subtree whose registers all arrive later than the 98.5th percentile is driven from the net above its driver, where that net has fewer than eight loads and a pin within 150 um. This takes one stage off the subtree and leaves the rest of the tree as it is.
+#. A subtree whose registers fall more than 0.2 ns below the 99.9th percentile gets delay cells at its root, as many as its latest register leaves room for. Early registers on a net that also drives tree cells get them in groups.
+#. The SRAM lead is set by one chain of delay cells ahead of the register trunk where the lead is short, or ahead of the SRAM branch where it is long, one cell at a time. A cell that moves the lead away from its target is taken out again.
+
+The tree must meet these bars at the slow corner in both modes on the sign-off parasitics: register skew at most 300 ps, insertion at most 2.5 ns, every SRAM clock pin 0.9 to 1.2 ns ahead of the register mean, clock-pin slew within the sign-off limit, and at most 300 delay cells, counted by ``flow/lib/clock_pads.py`` with the tree builder's own latency buffers among them.
 
 The two domains meet only in the register crossing. The port front end passes a request level to ``clk`` and the register file answers with an acknowledge level. Both idle at 0 and cross through two-flop synchronizers. Address, write data and read data sit in holding registers without reset, which stay unchanged while the other side samples them. An access is done on the rising request level and then the acknowledge rises, the host sees ``reg_ack``, lowers ``reg_req``, and ``reg_ack`` falls only once the request and acknowledge levels are both low again. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns with ``set_false_path -hold``.
 
@@ -297,7 +352,7 @@ The width follows from the nets that must pass the stack, counted by ``flow/lib/
    * - ports, lane 0 and pixel unit
      - 8
 
-Of these 202 nets, 79 pass ``line0``, 144 pass ``line1`` and ``line2`` and 108 pass ``line3``. The narrowest cut carries 139 signal nets and 5 clock nets, and the clock nets take two tracks each at the tree's double spacing on Metal4: 149 tracks. The clock count comes from a tree built before the clock step that re-drives nets from the channel mouths. Metal4 has a track every 0.48 um, so the 120 um corridor has 250. The grid's vertical straps are on TopMetal1, but the via stacks from the rails to the two TopMetal1 straps that cross the corridor land on Metal4 and take 11 tracks. With the global route's 15% hold-back 203 tracks remain, 73% of them needed, and Metal2 adds its share where no cell pin takes it. A corridor of 90 um would just fill Metal4 (150 tracks). Cells may stand in the corridor at 50% density at most (a partial placement blockage, as in the channels), so that the pixel pin stage stays at its pins and the channel mouths keep room for the channel's register sets; the outline, the utilization and the die area do not change, since the stack only moves east within the core. Each routed net that still runs over 1.5 times its HPWL and 200 um longer is listed at the global route (``route_detours.txt``).
+Each channel now counts its own column and ring slot (section Line buffer), so the 21 line-buffer nets no longer pass the stack, and only the pixel beats reach both channels. Of these 202 nets, 79 pass ``line0``, 144 pass ``line1`` and ``line2`` and 108 pass ``line3``. The narrowest cut carries 139 signal nets and 5 clock nets, and the clock nets take two tracks each at the tree's double spacing on Metal4: 149 tracks. The clock count comes from a tree built before the clock step that re-drives nets from the channel mouths. Metal4 has a track every 0.48 um, so the 120 um corridor has 250. The grid's vertical straps are on TopMetal1, but the via stacks from the rails to the two TopMetal1 straps that cross the corridor land on Metal4 and take 11 tracks. With the global route's 15% hold-back 203 tracks remain, 73% of them needed, and Metal2 adds its share where no cell pin takes it. A corridor of 90 um would just fill Metal4 (150 tracks). Cells may stand in the corridor at 50% density at most (a partial placement blockage, as in the channels), so that the pixel pin stage stays at its pins and the channel mouths keep room for the channel's register sets; the outline, the utilization and the die area do not change, since the stack only moves east within the core. Each routed net that still runs over 1.5 times its HPWL and 200 um longer is listed at the global route (``route_detours.txt``).
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
 

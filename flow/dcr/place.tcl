@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
+source $flow_root/lib/ties.tcl
 
 open_stage 2_4_pdn
 set_thread_count $threads
@@ -14,6 +15,12 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Leave the tied pins open while the cells spread. A tie net would pull
+# its loads together, and the few that synthesis made span the die.
+set tie_low_loads [release_ties {*}$tie_low]
+set tie_high_loads [release_ties {*}$tie_high]
+puts "place: [llength $tie_low_loads] tie-low and [llength $tie_high_loads] tie-high pins left open for spreading"
 
 # Spread the cells, steered by timing and congestion. The target density
 # stays above the cells' share of the free rows, or the placer cannot fit them.
@@ -137,36 +144,46 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [expr {[llength $held] - $count}] pixel pin registers held at their pins"
 
+# Return the registers that reach the data inputs of a cell through logic,
+# nearest first
+proc source_registers {start} {
+  set found {}
+  set cone [list $start]
+  set seen {}
+  while {[llength $cone] > 0} {
+    set inst [lindex $cone 0]
+    set cone [lrange $cone 1 end]
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL" ||
+          ([is_register $inst] && [[$iterm getMTerm] getName] ne "D")} {
+        continue
+      }
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $seen [[$driver getInst] getName]]} {
+        continue
+      }
+      set source [$driver getInst]
+      dict set seen [$source getName] 1
+      if {[is_register $source]} {
+        lappend found $source
+      } elseif {![[$source getMaster] isBlock]} {
+        lappend cone $source
+      }
+    }
+  }
+  return $found
+}
+
 # Hold the registers that feed the ready register beside it, so that the
 # logic between them gathers at the pins. The FIFO level and the list
 # ownership come from registers of other units, which feed little else.
 set count [llength $held]
 set ready_pin [$block findBTerm pix_ready]
 set ready_y [ord::dbu_to_microns [expr {([[$ready_pin getBBox] yMin] + [[$ready_pin getBBox] yMax]) / 2}]]
-set cone [list [[[$ready_pin getNet] getFirstOutput] getInst]]
-set seen {}
-while {[llength $cone] > 0} {
-  set inst [lindex $cone 0]
-  set cone [lrange $cone 1 end]
-  foreach iterm [$inst getITerms] {
-    set input [$iterm getNet]
-    if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL" ||
-        ([is_register $inst] && [[$iterm getMTerm] getName] ne "D")} {
-      continue
-    }
-    set driver [$input getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $seen [[$driver getInst] getName]]} {
-      continue
-    }
-    set source [$driver getInst]
-    dict set seen [$source getName] 1
-    if {[is_register $source]} {
-      if {[$source getPlacementStatus] ne "FIRM"} {
-        hold_at $source [expr {$pin_x + 10.0}] [expr {$ready_y + ([llength $held] - $count) * $row_height}]
-      }
-    } elseif {![[$source getMaster] isBlock]} {
-      lappend cone $source
-    }
+foreach source [source_registers [[[$ready_pin getNet] getFirstOutput] getInst]] {
+  if {[$source getPlacementStatus] ne "FIRM"} {
+    hold_at $source [expr {$pin_x + 10.0}] [expr {$ready_y + ([llength $held] - $count) * $row_height}]
   }
 }
 puts "place: [expr {[llength $held] - $count}] registers that feed the ready register held beside it"
@@ -191,7 +208,9 @@ foreach {lower upper} {line0 line1 line2 line3} {
       }
     }
   }
+  dict set channel_rows $lower $channel_y
   dict for {inst net} $drivers {
+    dict lappend channel_registers $lower $inst
     if {[$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
@@ -209,10 +228,45 @@ foreach {lower upper} {line0 line1 line2 line3} {
 }
 puts "place: [expr {[llength $held] - $count}] line channel input registers held in their channels"
 
+# Hold the registers that feed the input registers of one channel alone,
+# the channel's own counters, beside the registers they feed. Their other
+# inputs are the beat and its flags from the corridor, so the placer can
+# otherwise leave one channel's counters in the other channel, and their
+# nets then run round the stack.
+set count [llength $held]
+set feeds {}
+dict for {key registers} $channel_registers {
+  foreach register $registers {
+    set x [ord::dbu_to_microns [lindex [$register getLocation] 0]]
+    foreach source [source_registers $register] {
+      if {[$source getPlacementStatus] ne "FIRM"} {
+        dict lappend feeds [$source getName] [list $key $x]
+      }
+    }
+  }
+}
+dict for {name uses} $feeds {
+  set keys [lsort -unique [lmap use $uses {lindex $use 0}]]
+  if {[llength $keys] != 1} {
+    continue
+  }
+  set sum_x 0.0
+  foreach use $uses {
+    set sum_x [expr {$sum_x + [lindex $use 1]}]
+  }
+  hold_at [$block findInst $name] [expr {$sum_x / [llength $uses]}] [dict get $channel_rows [lindex $keys 0]]
+}
+puts "place: [expr {[llength $held] - $count}] registers that feed one line channel alone held in it"
+
 global_placement -density $density -routability_driven {*}$timing_option
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 puts "place: global placement done"
+
+# Tie the open pins again, each tie cell beside its group of loads
+tie_by_place {*}$tie_low $tie_low_loads $tie_fanout $tie_reach tie_low
+tie_by_place {*}$tie_high $tie_high_loads $tie_fanout $tie_reach tie_high
+global_connect
 
 save_stage 3_1_global

@@ -123,6 +123,12 @@ set timing_driven 1
 set routing_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 
+# Tie cells take at most eight pins, the fanout limit, within 35 um of the
+# cell. No tied pin may end over 50 um from its tie cell, and the rest is
+# left to the moves of legalization and repair.
+set tie_fanout 8
+set tie_reach 35.0
+
 # Routing capacity held back on each layer, most on Metal2 and Metal3,
 # which carry the cell pins and the SRAM pin rows
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
@@ -160,13 +166,22 @@ set clock_lead_cell sg13g2_buf_8
 # repair buffer past it moves there.
 set detour_limit 100.0
 
-# Tree balance. Branches and leaves outside the window round the target
-# get delay cells, and the SRAM chains are padded to within the spread of
+# Tree balance. Tree nets whose edge at a tree cell is slower than the
+# slew here get a buffer in front of each group of such loads, subtrees
+# later than the retap percentile are driven from the net above, and
+# subtrees whose registers fall below the window under its top get delay
+# cells at their root. The SRAM chains are padded to within the spread of
 # the latest.
+set clock_tree_slew 0.2
+# Largest load in fF of each tree buffer size, smallest first
+set clock_buffer_loads {sg13g2_buf_4 50 sg13g2_buf_8 110 sg13g2_buf_16 1e9}
+set clock_retap_rounds 3
+set clock_retap_percentile 0.985
 set clock_pad_step 0.13
 set clock_balance_rounds 3
-set clock_balance_window 0.1
-set clock_balance_percentile 0.995
+set clock_balance_window 0.2
+set clock_balance_percentile 0.999
+set clock_lead_cells 6
 set clock_sram_spread 0.08
 set clock_sram_pad_cell sg13g2_buf_8
 set clock_sram_pad_step 0.12
@@ -177,6 +192,8 @@ set clock_sram_pad_step 0.12
 set clock_wire_resistance 1.0E-03
 set clock_wire_capacitance 1.35E-04
 set sram_lead 1.06
+set sram_lead_low 0.9
+set sram_lead_high 1.2
 set sram_lead_tolerance 0.05
 
 # Hold repair. A 0.03 ns margin at the flow leaves nothing at sign-off.

@@ -1,0 +1,31 @@
+// Proof models of kit cells
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
+
+// The proofs run on one clock and do not model clock nets, so a register
+// behind a gate would step in every cycle. The gated clock is kept as a net
+// of its own, so that a proof can find those registers and cut them free.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  assign GCLK = CLK & (GATE | SCE);
+
+endmodule
