@@ -2,7 +2,6 @@
 module dcr_dotlist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        lane_valid,
   input  logic [3:0]  lane_dot,
@@ -86,26 +85,12 @@ module dcr_dotlist (
   assign even_data = write_ptr[0] ? second : first;
   assign odd_data = write_ptr[0] ? first : second;
 
-  // gate each entry on its own write
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic   entry_write;
-    logic   entry_clk;
-    entry_t held;
-
-    assign entry_write = (push_first && write_ptr == 5'(i)) || (push_second && second_ptr == 5'(i));
-
-    dcr_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_write),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      held <= (i % 2 == 1) ? odd_data : even_data;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((push_first && write_ptr == 5'(i)) || (push_second && second_ptr == 5'(i))) begin
+        fifo[i] <= (i % 2 == 1) ? odd_data : even_data;
+      end
     end
-
-    assign fifo[i] = held;
   end
 
   assign pop = count != 6'd0;

@@ -224,7 +224,6 @@ module dcr_top
   dcr_dotlist u_dotlist (
     .clk              (clk),
     .rst_n            (rst_sync_n),
-    .scan_en          (scan_en),
     .lane_valid       (lane_valid),
     .lane_dot         (lane_dot),
     .lane_record      (lane_record),
