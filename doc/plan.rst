@@ -253,7 +253,7 @@ clock        period   reaches
 
 In mode ``shift`` (``scan_en`` and ``scan_mode`` high) both clocks run at 40 ns.
 
-Register groups that hold their value on most cycles are clocked through ``dcr_clock_gate``. The table lists every gate with its register count from synthesis, 104 gates over 3,896 of the 7,196 ``clk`` registers. The test enable of every gate is ``scan_en``, so the gated registers shift in their chains like the others. Each enable is a register or a short decode of registers, because it must meet setup against the gate's early clock, and no enable comes from a port. A group with a synchronous clear (``dec_start``, ``peak_start``, ``sums_clear``) has the clear in its enable. The asynchronous reset reaches a gated register through its reset pin. The register file ``dcr_regs`` stays on ``clk``. Its registers are read for their reset values, and a gated register whose synchronized reset is already low when a simulation starts sees no reset edge and keeps its start value.
+Register groups that hold their value on most cycles are clocked through ``dcr_clock_gate``. The table lists every gate with its register count from synthesis, 72 gates over 2,808 of the 7,196 ``clk`` registers. The test enable of every gate is ``scan_en``, so the gated registers shift in their chains like the others. Each enable is a register or a short decode of registers, because it must meet setup against the gate's early clock, and no enable comes from a port. A group with a synchronous clear (``dec_start``, ``peak_start``, ``sums_clear``) has the clear in its enable. The asynchronous reset reaches a gated register through its reset pin. The dot-list FIFO and the register file ``dcr_regs`` stay on ``clk``. A gate for each FIFO entry was tried: placement gathers the entries by bit for the read multiplexer, so each entry's 34 registers spread over about 850 um, and each gated branch ran that far. The register file is read for its reset values, and a gated register whose synchronized reset is already low when a simulation starts sees no reset edge and keeps its start value.
 
 ==============================================  ================================================  =========  ============================================================================================
 group                                           gate                                              registers  enable
@@ -261,7 +261,6 @@ group                                           gate                            
 window rows                                     ``u_window.u_gate``                               400        ``shift``, an accepted beat
 line-buffer output registers, one gate a macro  ``u_linebuf.g_out[0:3].u_gate``                   4 x 32     ``ch_valid_q`` of the macro's channel
 current row and beat flags                      ``u_linebuf.u_beat_gate``                         55         ``cur_valid_q``
-dot FIFO, one gate an entry                     ``u_dotlist.g_entry[0:31].u_entry_gate``          32 x 34    ``push_first`` with ``write_ptr`` at the entry, or ``push_second`` with ``second_ptr`` at it
 vote settings                                   ``u_vote.u_settings_gate``                        88         ``vote_start``
 last dot position                               ``u_vote.u_last_gate``                            24         ``arriving[1]``
 step queue, one gate an entry                   ``u_vote.g_queue[0:3].u_entry_gate``              4 x 27     ``arriving[1]`` with ``queue_tail`` at the entry

@@ -591,7 +591,9 @@ puts "clock: $gates_moved clock gates moved beside their first buffer"
 # Size the tree's buffers by their load. The tree builder put a buf_16 at
 # every level, and 1,100 of them, most driving a leaf of seven registers,
 # drew most of the clock power. Each now takes the smallest size in the
-# list whose load limit its net stays under, at placement parasitics.
+# list whose load limit its net stays under, at placement parasitics. The
+# tree builder's latency chains keep their size: at buf_4 each of their
+# stages grew by 0.05 ns, and the insertion with them.
 proc size_tree_buffers {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -603,7 +605,7 @@ proc size_tree_buffers {} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_buf_(4|8|16)$} $master]} {
+    if {![regexp {^sg13g2_buf_(4|8|16)$} $master] || [string match delaybuf_* [$inst getName]]} {
       continue
     }
     set load [expr {1e15 * [[sta::find_net [$net getName]] capacitance [sta::cmd_scene] max]}]
