@@ -282,9 +282,9 @@ The clock tree of ``clk`` is built from placement in these steps:
 #. The SRAM clock pins are taken off the tree and get a branch of their own from a buffer at the ``clk`` port: one chain a macro, each with the same number of repeaters, evened to within 0.08 ns of the latest.
 #. Each clock gate stands beside the first buffer of its branch, so that the one-size gate cell drives a short wire.
 #. Each tree buffer takes the smallest size whose load limit its net stays under: ``sg13g2_buf_4`` up to 50 fF, ``sg13g2_buf_8`` up to 110 fF and ``sg13g2_buf_16`` above. Most leaves drive seven registers and take a ``buf_4``.
-#. A tree net whose edge at a tree cell is slower than 0.2 ns, such as a net that runs from a channel mouth into a line channel, gets a buffer in front of each group of such loads.
+#. A tree net whose edge at a tree cell is slower than 0.2 ns, such as a net that runs from a channel mouth into a line channel, gets a buffer in front of each group of such loads, or at the corner of the wire to a lone far load.
 #. A subtree whose registers all arrive later than the 98.5th percentile is driven from the net above its driver, where that net has fewer than eight loads and a pin within 150 um. This takes one stage off the subtree and leaves the rest of the tree as it is.
-#. A subtree whose registers fall more than 0.2 ns below the 99.9th percentile gets delay cells at its root, as many as its latest register leaves room for. Early registers on a net that also drives tree cells get them in groups.
+#. A subtree whose registers fall more than 0.15 ns below the 99.9th percentile gets delay cells at its root, as many as its latest register leaves room for. Early registers on a net that also drives tree cells get them in groups.
 #. The SRAM lead is set by one chain of delay cells ahead of the register trunk where the lead is short, or ahead of the SRAM branch where it is long, one cell at a time. A cell that moves the lead away from its target is taken out again.
 
 The tree must meet these bars at the slow corner in both modes on the sign-off parasitics: register skew at most 300 ps, insertion at most 2.5 ns, every SRAM clock pin 0.9 to 1.2 ns ahead of the register mean, clock-pin slew within the sign-off limit, and at most 300 delay cells, counted by ``flow/lib/clock_pads.py`` with the tree builder's own latency buffers among them.

@@ -626,7 +626,7 @@ proc size_tree_buffers {} {
 size_tree_buffers
 
 # Put a buffer in front of each group of tree cells that a tree net
-# reaches with a slow edge.
+# reaches with a slow edge, or at the corner of the wire to a lone one.
 # Routed round the stack, a net of the tree's west half ran 1,260 um to
 # six leaf buffers, and its far loads saw 0.58 ns of slew. The stage this
 # adds is taken back where the retap below finds the subtree late. The
@@ -650,11 +650,25 @@ foreach net [buffered_nets [$block findNet clk_regs]] {
     }
   }
   set far [lsort -real -decreasing -index 3 $far]
+  lassign [[driver_of $net] getAvgXY] found driver_x driver_y
   foreach group [near_groups $far [expr {$clock_long_group * $dbu}]] {
-    if {[llength $group] < 2} {
+    if {[llength $group] > 1} {
+      buffer_loads $net $group clktree_$tree_split
+      incr tree_split
       continue
     }
-    buffer_loads $net $group clktree_$tree_split
+
+    # Repeat the edge to a lone far load at the corner of its wire, on the
+    # side clear of the macros
+    lassign [lindex $group 0] iterm x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 2 * $clock_long_group * $dbu} {
+      continue
+    }
+    set corner [list $x $driver_y]
+    if {![clear_of_macros [list [list $driver_x $driver_y] $corner [list $x $y]]]} {
+      set corner [list $driver_x $y]
+    }
+    buffer_loads $net $group clktree_$tree_split $corner
     incr tree_split
   }
 }
@@ -806,6 +820,7 @@ puts "clock: $retapped subtrees tapped higher"
 # window, as many as its latest register leaves room for.
 set pad_count 0
 set step $clock_pad_step
+walk_tree clk
 lassign [subtree_spans] spans all
 set window_top [lindex $all [expr {min([llength $all] - 1, int($clock_balance_percentile * [llength $all]))}]]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {

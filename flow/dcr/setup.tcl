@@ -177,9 +177,12 @@ set clock_tree_slew 0.2
 set clock_buffer_loads {sg13g2_buf_4 50 sg13g2_buf_8 110 sg13g2_buf_16 1e9}
 set clock_retap_rounds 3
 set clock_retap_percentile 0.985
-set clock_pad_step 0.13
+set clock_pad_step 0.14
 set clock_balance_rounds 3
-set clock_balance_window 0.2
+# On a routed trial of this tree the sign-off SPEF spread the registers
+# 0.115 ns more than the placement estimate (0.332 against 0.217 ns), so
+# the window leaves that much of the 0.3 ns bar.
+set clock_balance_window 0.15
 set clock_balance_percentile 0.999
 set clock_lead_cells 6
 set clock_sram_spread 0.08
