@@ -158,7 +158,6 @@ set clock_split_buffer sg13g2_buf_16
 set clock_long_reach 600.0
 set clock_long_group 150.0
 set clock_delay_cell sg13g2_buf_2
-set clock_delay_step 0.12
 set clock_lead_cell sg13g2_buf_8
 
 # Longest way round a macro, in um, that a net may need between two of its
