@@ -198,12 +198,12 @@ The clock-tree steps of the plan's Clocks and resets section and the per-channel
    * - PW-1
      - The lead loop and its final check use the mean of the 14 SRAM clock pins, 12 of which belong to the six two-port macros, so a single-pin macro far from the port can sit well outside the mean. On ``4_clock`` at the slow corner the register mean is 2.006 ns and the pin leads run from 0.947 ns (``dots1``) to 1.063 ns (``dots0``). The loop accepts a mean up to 0.05 ns below its target, which puts ``dots1`` near 0.93 ns, and with the platform clock RC ``dots1`` reads 0.808 ns. No step of the flow looks at a single pin, so such a miss is found only at sign-off, as on ``route-2`` (0.875 ns at one pin).
      - medium
-     - The loop aims the middle of the lowest and highest pin lead at the target, and the clock step fails when any SRAM clock pin lies outside 0.9 to 1.2 ns, scaled by the late derate. Each round prints the lead, and the last line gives the span over the pins (1.095 to 1.172 ns at placement, with the derate, on the clock step's trial on release 1.4's placement).
+     - The loop aims the middle of the lowest and highest pin lead at the target, and the clock step fails when any SRAM clock pin lies outside 0.9 to 1.2 ns, scaled by the late derate. Each round prints the lead, and the last line gives the span over the pins: 1.037 to 1.116 ns at placement, with the derate, in run ``release-1.4``.
      - ``scripts/check_clock_tree.py`` on the routed run with the sign-off SPEF, both modes at slow. The clock step's own lead line for every pin
    * - PW-2
      - Step 2 evens the SRAM chains to within 0.08 ns of the latest, but a chain gets a pad only when its miss beyond 0.08 ns is at least half a pad step (0.06 ns), so chains up to 0.14 ns early are left alone. In ``4_1_clock`` ``line3`` (1.089 ns) and ``hist0`` (1.087 ns) stay 0.095 and 0.097 ns under ``dots1`` (1.184 ns) with no pad, and that spread goes straight into the lead window of PW-1.
      - low
-     - The pad count rounds the miss beyond the spread up, so that every chain ends within 0.08 ns of the latest. On the same trial ``hist0`` took a third pad in the second round, and the chains ended at 1.087 to 1.192 ns.
+     - The pad count rounds the miss beyond the spread up, so that every chain ends within 0.08 ns of the latest. In run ``release-1.4`` ``hist0`` took a third pad in the second round, and the chains ended at 1.087 to 1.191 ns.
      - the clock log's chain arrivals after the second round, ``scripts/check_clock_tree.py`` lead per pin
    * - PW-3
      - A retap adds a load to the net above its driver. Only the moved subtree is checked, and that net's buffer was sized for its earlier load. The other loads then arrive later, and a later round retaps them onto the same net. In ``4_1_clock`` leaves 7, 9 and 8 were retapped onto ``clknet_7_4__leaf_clk_regs`` in three rounds, at 2.108, 2.114 and 2.159 ns, and the latest register went from 2.130 to 2.169 ns before any pad. The retap also lands subtrees down to 1.79 ns, under the balance window's low edge of 1.883 ns, so they are padded back at their roots. The balanced tree still spans 1.884 to 2.105 ns at placement.

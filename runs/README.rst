@@ -196,3 +196,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.148 (53.4%)
      - ``release-1.3.rst``
+   * - clock-6
+     - working copy after d5cba9d
+     - trials of the clock stage on three placements, and one layout to GDS on release 1.3's RTL with a partial sign-off (parasitics, slack, clocks, electrical, power): 65.5 mW, skew 0.332 ns on the SPEF
+     - +0.202 (sign-off, slow)
+     - 0.0
+     - +0.092 (sign-off, fast)
+     - 0 at global route
+     - not run
+     - not measured
+     - ``clock-6.rst``
+   * - release-1.4
+     - 8c3bcf3
+     - ``make signoff`` from a fresh clone: GDS, views, three whole sign-off runs with ``--record`` (all SIGNOFF PASS, 66.35 mW), project checks
+     - +0.378 (sign-off, slow)
+     - 0.0
+     - +0.055 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.093 (51.9%)
+     - ``release-1.4.rst``
