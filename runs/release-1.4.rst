@@ -122,7 +122,7 @@ Global route and detours
    route: before repair, worst setup -0.420 ns, total -4.3 ns, worst hold 0.056 ns, 0 slew and 0 load misses
    route: after repair, worst setup 0.021 ns, total 0.0 ns, worst hold 0.080 ns, 0 slew and 0 load misses
 
-Congestion: 23.4% of the routing resources in use, no overflow on any layer. The detour list (release 1.3: 335 nets) holds no tie net (release 1.3: 16, ``tie_high_net_546`` the longest at 2,844 um routed against 1,781 um of HPWL) and no line-buffer control net (release 1.3: ``read_addr[0,3,4,5,7]`` and ``write_en[0,1]``, up to 1,397 um routed against 450 um). It still holds 13 of the line buffer's SRAM output nets, ``u_linebuf.out_q[*]``, 220 to 485 um longer than their HPWL (release 1.3: 14). They run from the output registers in the channels to the row rotation just east of the stack, and the global route takes them round the vertical Metal4 congestion in the strip east of the stack, not round the stack between the channels.
+On the final database the 1,183 tie cells that replaced synthesis's ties drive at most 8 pins each, the farthest 42.4 um away (release 1.3: 2,837 um), and no repair buffer sits on a tie net (the one inverter on a tie net is synthesis's, behind revision B's named ``u_regs.u_overflow_tie``). The spare groups' own ties, which the spares stage makes, reach up to 53.7 um and were not regrouped. Congestion: 23.4% of the routing resources in use, no overflow on any layer. The detour list (release 1.3: 335 nets) holds no tie net (release 1.3: 16, ``tie_high_net_546`` the longest at 2,844 um routed against 1,781 um of HPWL) and no line-buffer control net (release 1.3: ``read_addr[0,3,4,5,7]`` and ``write_en[0,1]``, up to 1,397 um routed against 450 um). It still holds 13 of the line buffer's SRAM output nets, ``u_linebuf.out_q[*]``, 220 to 485 um longer than their HPWL (release 1.3: 14). They run from the output registers in the channels to the row rotation just east of the stack, and the global route takes them round the vertical Metal4 congestion in the strip east of the stack, not round the stack between the channels.
 
 Sign-off
 --------
