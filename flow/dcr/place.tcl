@@ -80,6 +80,8 @@ puts "place: [llength $held] SRAM output registers held at their pins"
 
 # Hold the row rotation and the window's first registers east of the
 # stack, between the two channel mouths, one point for each row bit
+# during global placement. After it, the rotation's logic cells move to a
+# point of their own bit (below), and the registers stay.
 set count [llength $held]
 set east_x [expr {[ord::dbu_to_microns [[[dict get $srams line1] getBBox] xMax]] + $macro_halo + 10.0}]
 set south_y [ord::dbu_to_microns [[[dict get $srams line1] getBBox] yMin]]
@@ -90,11 +92,27 @@ foreach net [get_nets rows_data*] {
 }
 set row_nets [lsort -dictionary -index 0 $row_nets]
 set rows_per_column [expr {([llength $row_nets] + 1) / 2}]
+set rotation_columns 4
+set rotation_pitch 35.0
+set bits [expr {[llength $row_nets] / 5}]
+if {[llength $row_nets] != 5 * $bits || $bits % $rotation_columns != 0} {
+  error "place: [llength $row_nets] row nets, not five rows of a multiple of $rotation_columns bits"
+}
+set slots [expr {5 * $bits / $rotation_columns}]
+set rotation_points {}
 set index 0
 foreach row $row_nets {
   set net [lindex $row 1]
   set x [expr {$east_x + ($index / $rows_per_column) * 60.0}]
   set y [expr {$south_y + ($index % $rows_per_column + 0.5) * ($north_y - $south_y) / $rows_per_column}]
+  if {![regexp {\[([0-9]+)\]$} [lindex $row 0] -> bit_index] || $bit_index != $index} {
+    error "place: row net [lindex $row 0] out of order"
+  }
+  set bit [expr {$index % $bits}]
+  set line [expr {$index / $bits}]
+  set slot [expr {5 * ($bit / $rotation_columns) + $line}]
+  set point [list [expr {$east_x + ($bit % $rotation_columns) * $rotation_pitch}] \
+                 [expr {$south_y + ($slot + 0.5) * ($north_y - $south_y) / $slots}]]
   foreach load [$net getITerms] {
     if {[$load isInputSignal] && [is_register [$load getInst]]} {
       hold_at [$load getInst] [expr {$x + 30.0}] $y
@@ -111,6 +129,7 @@ foreach row $row_nets {
     if {[is_register $inst]} {
       continue
     }
+    lappend rotation_points $inst $point
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} {
@@ -263,6 +282,23 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 puts "place: global placement done"
+
+# Spread the row rotation's logic. Bit b of every row moves to column
+# b mod 4 east of the stack, 35 um apart, and the bits of a column stand in
+# order up the gap, a slot for each row and one for the current line. The
+# first level of the rotation is shared by the rows of a bit, so each
+# column takes a quarter of the 128 SRAM output nets. Held in one column
+# at the stack's edge, it made every SRAM output net turn north or south
+# in the same 30 um strip, and release 1.4's global route took 13 of them
+# round that strip. The move comes after global placement, because the
+# held points steer the placement of the whole die: moved during it, the
+# registers of the whole die moved too, and the clock tree built on them
+# came out with 457 delay cells.
+foreach {inst point} $rotation_points {
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+puts "place: [expr {[llength $rotation_points] / 2}] logic cells of the row rotation spread over $rotation_columns columns"
 
 # Tie the open pins again, each tie cell beside its group of loads
 tie_by_place {*}$tie_low $tie_low_loads $tie_fanout $tie_reach tie_low

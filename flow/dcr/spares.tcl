@@ -215,20 +215,47 @@ for {set group 0} {$group < $group_count} {incr group} {
   tie_inputs ${prefix}_high $x $y $high_inputs sg13g2_tiehi L_HI
 }
 
-# Return the row segment that holds a site
-proc row_segment {x y} {
-  foreach segment $::segments {
-    lassign $segment x0 x1 row_y
-    if {$row_y == $y && $x >= $x0 && $x < $x1} {
-      return $segment
+# Return the free start nearest to want for a group of a width in a row
+# segment, or an empty list. Other groups may already hold parts of it.
+proc free_start {segment want width} {
+  lassign $segment x0 x1 row_y
+  set site $::site
+  set candidates [list [expr {max($x0, min($want, $x1 - $width))}]]
+  foreach span $::taken {
+    lassign $span other_y other_x0 other_x1
+    if {$other_y == $row_y} {
+      lappend candidates $other_x1 [expr {$other_x0 - $width}]
     }
   }
-  error "spares: no row at [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+  set best {}
+  set best_distance inf
+  foreach start $candidates {
+    set start [expr {$x0 + (($start - $x0) / $site) * $site}]
+    if {$start < $x0 || $start + $width > $x1} {
+      continue
+    }
+    set free 1
+    foreach span $::taken {
+      lassign $span other_y other_x0 other_x1
+      if {$other_y == $row_y && $start < $other_x1 && $other_x0 < $start + $width} {
+        set free 0
+        break
+      }
+    }
+    if {$free && abs($start - $want) < $best_distance} {
+      set best $start
+      set best_distance [expr {abs($start - $want)}]
+    }
+  }
+  return $best
 }
 
 # Lay each group out side by side in its row, centred on its place, and fix
 # it there. Left loose, the legalizer carried groups up to 250 um out of the
-# crowded line-buffer channels, beyond the reach of their sites.
+# crowded line-buffer channels, beyond the reach of their sites. Two grid
+# points that fall in one stack's shadow snap to the same row segment; where
+# a group then finds no room beside the other, it takes the nearest row
+# above or below that has room.
 set site [expr {round($site_width * $dbu)}]
 set taken {}
 for {set group 0} {$group < $group_count} {incr group} {
@@ -241,20 +268,28 @@ for {set group 0} {$group < $group_count} {incr group} {
       incr width [[$inst getMaster] getWidth]
     }
   }
-  lassign [row_segment $x $y] x0 x1 row_y orientation
-  set start [expr {max($x0, min($x - $width / 2, $x1 - $width))}]
-  set start [expr {$x0 + (($start - $x0) / $site) * $site}]
-
-  # Step past a group that already holds this stretch of the row
-  foreach span $taken {
-    lassign $span other_y other_x0 other_x1
-    if {$other_y == $row_y && $start < $other_x1 && $other_x0 < $start + $width} {
-      set start [expr {$x0 + (($other_x1 - $x0 + $site - 1) / $site) * $site}]
+  set rows {}
+  foreach segment $segments {
+    lassign $segment x0 x1 row_y
+    if {$x >= $x0 && $x < $x1} {
+      lappend rows [list [expr {abs($row_y - $y)}] $segment]
     }
   }
-  if {$start + $width > $x1} {
-    error "spares: group $group does not fit its row at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  set start {}
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry distance segment
+    if {$distance > 10 * $row_height * $dbu} {
+      break
+    }
+    set start [free_start $segment [expr {$x - $width / 2}] $width]
+    if {$start ne ""} {
+      break
+    }
   }
+  if {$start eq ""} {
+    error "spares: group $group finds no room within ten rows of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
+  lassign $segment x0 x1 row_y orientation
   lappend taken [list $row_y $start [expr {$start + $width}]]
 
   foreach inst $cells {
