@@ -256,6 +256,36 @@ proc eco_open {change} {
   global_route -start_incremental
 }
 
+# Return the nets that break an antenna rule, from a report of them all
+proc antenna_nets {report} {
+  file delete $report
+  check_antennas -report_file $report
+  if {![file exists $report]} {
+    error "eco: check_antennas wrote no report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach block [lrange [regexp -all -inline -indices {Net: } $text] 0 end] {
+    lappend starts [lindex $block 0]
+  }
+  if {![info exists starts]} {
+    return {}
+  }
+  lappend starts [string length $text]
+  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+    set entry [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
+    if {![regexp {^Net: (\S+)} $entry -> name]} {
+      error "eco: cannot read the antenna report entry [string range $entry 0 60]"
+    }
+    if {[string match *VIOLATED* $entry]} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
 # Route the touched nets, check the result and write the database
 proc eco_finish {change} {
   set spare_count [dict size $::spares_used]
@@ -287,8 +317,47 @@ proc eco_finish {change} {
     lappend problems "$markers router markers left (see $drc_report)"
   }
 
-  # Check that each touched net with a load is routed and free of antennas.
-  # A diode would add a cell, so an antenna here stops the change.
+  # The router also moves wires of nets that the change did not touch, and
+  # a moved wire can break an antenna rule that revision A met: in run
+  # release-1.4.1 it took peak_rd_addr[7] up to Metal5 beside the flag's
+  # nets, which left a Metal4 ratio of 339 against 200 at a gate. A diode
+  # would add a cell, and the global route's jumpers need a global route
+  # that a routed block no longer has (repair_antennas then reads the
+  # detailed wires and adds only diodes). Each such net therefore loses its
+  # wire and is routed again below Metal5, as revision A routed it, up to
+  # two rounds.
+  for {set round 0} {$round < 2} {incr round} {
+    set violators [antenna_nets $::revb_report_dir/${change}_antennas_$round.txt]
+    if {[llength $violators] == 0} {
+      break
+    }
+    puts "eco: [llength $violators] nets break an antenna rule after routing: [join $violators {, }]"
+    set_routing_layers -signal Metal2-Metal4 -clock $::clock_layers
+    global_route -start_incremental
+    foreach name $violators {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::revb_report_dir/${change}_antenna_congestion.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::eco_route_iterations -verbose 1
+    set_routing_layers -signal $::routing_layers -clock $::clock_layers
+    if {![file exists $drc_report]} {
+      error "eco: the router wrote no marker report $drc_report"
+    }
+    set channel [open $drc_report]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    set problems [expr {$markers > 0 ? [list "$markers router markers left (see $drc_report)"] : {}}]
+  }
+  foreach name [antenna_nets $::revb_report_dir/${change}_antennas.txt] {
+    lappend problems "$name breaks an antenna rule"
+  }
+
+  # Check that each touched net with a load is routed. Antennas on any net
+  # were checked above.
   set rerouted {}
   foreach net [dict values $::touched_nets] {
     set name [$net getName]
@@ -298,8 +367,6 @@ proc eco_finish {change} {
     lappend rerouted $name
     if {[$net getWire] eq "NULL"} {
       lappend problems "$name has no wire after routing"
-    } elseif {[check_antennas -net $name] > 0} {
-      lappend problems "$name breaks an antenna rule"
     }
   }
 
