@@ -45,7 +45,7 @@ ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/w
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b signoff-flag signoff-revb revb-build-b revb-build-flag revb-signoff congestion-map clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b signoff-flag signoff-revb revb-build-b revb-build-flag revb-signoff congestion-map detour-units clean force
 
 all: place
 
@@ -249,6 +249,11 @@ revb-signoff:
 	  | tee $(REVB_DIR)/dcr/logs/signoff.log || status=1; \
 	$(MAKE) -k revb-checks 2>&1 | tee $(REVB_DIR)/dcr/logs/checks.log || status=1; \
 	exit $$status
+
+# Sort the global route's detour list by driving unit, and fail on a
+# line-buffer or tie net (reads the route stage's database)
+detour-units:
+	openroad -python -exit -no_init $(LIB)/detour_units.py $(BUILD)/5_1_global_route.odb $(REPORTS)/route_detours.txt
 
 # Congestion picture of the global route, from the tree stage's database
 congestion-map: $(BUILD)/4_clock.odb

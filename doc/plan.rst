@@ -323,7 +323,7 @@ macros                  orientation                     place
 ``hist1``               R0                              north edge above ``hist0``, pins facing south
 ======================  ==============================  ========================================================================================================================================================================================================
 
-The pin registers, the ready register and the registers that feed it sit at the pixel pins, and each channel's input registers along that channel's pin row. The detector lies east of the line-buffer stack. The vote array fills the band between the two histogram banks, with each bank's read-modify-write stage along its pin row. Peak search, transform, sampler, result stage and registers fill the east strip. Pixel pins sit on the west edge where a channel meets it, result pins on the east edge, register pins at the east end of the north edge, and clock, reset and scan pins on the south edge.
+The pin registers, the ready register and the registers that feed it sit at the pixel pins, and each channel's input registers along that channel's pin row. The row rotation stands east of the stack between the two channel mouths. Placement holds it at one point a row bit while the cells spread, and then moves its logic to four columns 35 um apart, bit ``b`` of every row in column ``b mod 4``, the bits of a column in order up the gap. The first level of the rotation is shared by the rows of a bit, so each column takes a quarter of the 128 SRAM output nets, and the window's first registers stay at their held points. With all of the logic in one column at the stack's edge, every SRAM output net turned north or south in the same 30 um strip, and release 1.4's global route took 13 of them and 24 nets inside the rotation round it (``make detour-units``). The detector lies east of the line-buffer stack. The vote array fills the band between the two histogram banks, with each bank's read-modify-write stage along its pin row. Peak search, transform, sampler, result stage and registers fill the east strip. Pixel pins sit on the west edge where a channel meets it, result pins on the east edge, register pins at the east end of the north edge, and clock, reset and scan pins on the south edge.
 
 Routing corridor
 ~~~~~~~~~~~~~~~~

@@ -124,6 +124,8 @@ Global route and detours
 
 On the final database the 1,183 tie cells that replaced synthesis's ties drive at most 8 pins each, the farthest 42.4 um away (release 1.3: 2,837 um), and no repair buffer sits on a tie net (the one inverter on a tie net is synthesis's, behind revision B's named ``u_regs.u_overflow_tie``). The spare groups' own ties, which the spares stage makes, reach up to 53.7 um and were not regrouped. Congestion: 23.4% of the routing resources in use, no overflow on any layer. The detour list (release 1.3: 335 nets) holds no tie net (release 1.3: 16, ``tie_high_net_546`` the longest at 2,844 um routed against 1,781 um of HPWL) and no line-buffer control net (release 1.3: ``read_addr[0,3,4,5,7]`` and ``write_en[0,1]``, up to 1,397 um routed against 450 um). It still holds 13 of the line buffer's SRAM output nets, ``u_linebuf.out_q[*]``, 220 to 485 um longer than their HPWL (release 1.3: 14). They run from the output registers in the channels to the row rotation just east of the stack, and the global route takes them round the vertical Metal4 congestion in the strip east of the stack, not round the stack between the channels.
 
+Correction, made after the release: ``flow/lib/detour_units.py`` (``make detour-units``), which sorts the list by the cell that drives each net through repair buffers, finds 37 nets of the line buffer on this run's list, not 13: the 13 SRAM output nets, 23 nets inside the row rotation (flat names such as ``_030050_``) and one buffered branch of the rotation's select (``net17379``, from ``u_linebuf.rows_line[1]``). None is a control net between the channels. Release 1.4.1 (``runs/release-1.4.1.rst``) has none of them.
+
 Sign-off
 --------
 
