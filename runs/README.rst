@@ -216,3 +216,33 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.093 (51.9%)
      - ``release-1.4.rst``
+   * - rotation-1
+     - working copy after 0e1e335
+     - trials from release 1.4's floorplan to global route: the row rotation held in four columns during global placement (237 detour nets, none of the line buffer; clock tree with 457 delay cells, 2.119 to 2.357 ns at placement; not kept), then moved there after global placement (249 detour nets, none of the line buffer; clock stage as release 1.4)
+     - +0.039 (global route, after repair)
+     - 0.0
+     - +0.079 (global route)
+     - 0 at global route
+     - not run
+     - not measured
+     - ``release-1.4.2.rst``
+   * - release-1.4.1
+     - 5f9d403
+     - ``make signoff`` from a fresh clone: ``dcr`` SIGNOFF PASS (66.25 mW), ``dcr_revb`` and ``dcr_revb_flag`` SIGNOFF FAIL on antenna (``peak_rd_addr[7]``, rerouted by the ECO's router), project checks pass
+     - +0.395 (sign-off, slow)
+     - 0.0
+     - +0.090 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 on ``dcr``; one antenna net on both revision B levels
+     - 1.093 (51.9%)
+     - ``release-1.4.2.rst``
+   * - release-1.4.2
+     - e117058
+     - ``make signoff`` from a fresh clone: GDS, views, three whole sign-off runs with ``--record`` (all SIGNOFF PASS, 66.25 mW), project checks
+     - +0.395 (sign-off, slow)
+     - 0.0
+     - +0.090 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.093 (51.9%)
+     - ``release-1.4.2.rst``
