@@ -136,7 +136,22 @@ The other project checks on revision A all pass: ``reset_xcheck`` (4 of 4 on the
 Power
 -----
 
-@POWERTABLE@
+``make power-table`` on this run's final database, with its typical SPEF and the activity of its own sign-off run, in mW, beside release 1.4's table from ``runs/release-1.4.rst``:
+
+===========================================  ===========  =============
+group                                        release 1.4  release 1.4.2
+===========================================  ===========  =============
+clock network                                17.05        17.05
+registers                                    30.27        30.20
+combinational logic                          7.05         7.03
+SRAMs                                        12.44        12.44
+leakage (in the groups above)                0.015        0.015
+total                                        66.81        66.71
+sign-off's figure                            66.35        66.25
+difference from sign-off                     +0.69%       +0.69%
+===========================================  ===========  =============
+
+The clock network is the same tree and draws the same power. The 0.1 mW drop lies in the registers (0.07 mW) and the logic (0.02 mW); it was not traced to single groups.
 
 Revision B variants
 -------------------
