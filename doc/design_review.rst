@@ -80,8 +80,8 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - R-3
      - With the bank picked by an address bit, an upright code at 10 px pitch with a range that admits 20 px gives each dot's two vote cycles to (10, 0) and (20, 0), so (0, 10) gets no vote, the two strongest bins are parallel and a perfect code is not read.
      - high
-     - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote and the two vectors are never parallel.
-     - ``codes`` with case ``rowvote`` (that code, decoded and compared with the model)
+     - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote. That alone does not read the code. Each bank then counts the pitch and its double about equally, and the first highest bin is the double about as often as not: by the reference model, 186 of 300 such codes with half their sites dark are read at ``VOTE_RANGE`` 30 to 84 (``python3 tests/peak_trials.py``). So in pass 1 a peak gives way to the bin of its k-th part (k from 2 to 7) that holds at least half its count, and 296 of the 300 are read. The other four take a diagonal as a vector and end with status ``size``.
+     - ``codes`` with cases ``rowvote``, ``double10`` (that code with half its sites dark) and ``double7`` (at 7 px under the reset ``VOTE_RANGE``), decoded and compared with the model
 
 Revision B
 ----------

@@ -73,14 +73,14 @@ bits   header field
 9:0    list sequence number, counted from 0 after reset, modulo 1,024
 =====  ================================================================
 
-====  ===============  ======================================================================
+====  ===============  ===================================================================================================
 code  status           cause
-====  ===============  ======================================================================
+====  ===============  ===================================================================================================
 0     ``decoded``      the code words follow
-1     ``no lattice``   a bank's peak count was 0, or the lattice determinant was not positive
+1     ``no lattice``   a bank's peak count was 0, the lattice determinant was not positive, or an ``m`` did not fit 18 signed bits
 2     ``size``         the sites found do not span ``N`` by ``N``
 3     ``orientation``  no orientation, or more than one, fits the parity rule
-====  ===============  ======================================================================
+====  ===============  ===================================================================================================
 
 Code word ``w`` carries code bits ``32w`` to ``32w + 31``, the first in bit 0. Bit ``k`` is the site of row ``k / N`` and column ``k % N`` in the code's own orientation, 1 for a dot.
 

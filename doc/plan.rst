@@ -103,6 +103,8 @@ Peak and vector
 
 After the votes, each bank is read in bin order and its peak is the first bin with the highest count. A peak count of 0 in either bank ends the decode with status ``no lattice``.
 
+A range that admits twice the pitch gives the vector and its double about the same count in pass 1, because a dot's first two qualified pairs along a column are as often one pitch long as two. So in pass 1, with both peak counts above 0, each bank's peak ``(px, py)`` with count ``c`` gives way to the bin ``(px // k, (py - 16) // k + 16)`` (floor division) of the largest ``k`` from 2 to 7 whose count ``c_k`` meets ``2 * c_k >= c``. That bin holds the votes of the displacement divided by ``k``, which a code's lattice only fills where the peak is a multiple of its vector. ``PEAK_BIN1``, ``PEAK_COUNT1`` and the vector of pass 1 then follow the new peak. Passes 2 and 3 read no such bins, because their windows reach 4 pixels from the last vector and a multiple lies at least one pitch away.
+
 The vector of the bank is the count-weighted mean of the values of the peak bin and its eight neighbours (those inside the 32 by 32 bins), in 1/64 pixel:
 
 ====  ==================  =======================
@@ -123,9 +125,10 @@ After the last pass, with ``det = ax * by - bx * ay``:
 
 * ``det <= 0`` ends the decode with status ``no lattice``,
 * ``recip = floor(2**44 / det)``,
-* ``m00 = (by * recip) >> 20``, ``m01 = (-bx * recip) >> 20``, ``m10 = (-ay * recip) >> 20``, ``m11 = (ax * recip) >> 20``.
+* ``m00 = (by * recip) >> 20``, ``m01 = (-bx * recip) >> 20``, ``m10 = (-ay * recip) >> 20``, ``m11 = (ax * recip) >> 20``,
+* an ``m`` outside ``-2**17`` to ``2**17 - 1`` ends the decode with status ``no lattice``.
 
-Over the supported pitches of 4 to 28 pixels each ``m`` fits 18 signed bits.
+The ``m`` are therefore held in 18 signed bits, and ``fi`` and ``fj`` fit 32. With ``|a|`` and ``|b|`` the vector lengths and ``theta`` the angle between them, ``|m|`` is at most ``2**18 / (min(|a|, |b|) * sin(theta))`` with the lengths in pixels, so every ``m`` fits where both vectors are at least 4 pixels long and the sine of the angle between them exceeds one half. Nearly parallel vectors, which cluttered frames can give, end the decode.
 
 Transform and site map
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,8 @@
 -            points, number, vote_min, vote_max, origins, revision)
 +            points, number, vote_min, vote_max, origins, vote_revision)
          peaks = [find_peak(banks[0]), find_peak(banks[1])]
-         record = {"number": number, "banks": banks, "peaks": peaks, "events": events,
-                   "strong_votes": strong_votes, "second_cycles": second_cycles,
+         if number == 1 and peaks[0][1] and peaks[1][1]:
+             peaks = [submultiple_peak(banks[k], *peaks[k]) for k in (0, 1)]
 @@ -503,6 +505,36 @@
      return result
  

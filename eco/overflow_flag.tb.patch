@@ -665,16 +665,16 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -24,6 +24,10 @@
- ``codes``                       ``codes_n16``, ``codes_n10``, ``codes_n12``, ``codes_n4``, ``codes_n7``, ``quarter``, ``rowvote``  decoded codes in all orientations, with stray beats before each frame, a stray ``pix_sof`` inside some frames and settings rewritten during every other decode
- ``frames``                      ``framing``, ``wide``, ``tall``, ``limits``, ``far``, ``empty``                                    frame shapes, framing rules, ``CONTROL`` 0 and ``CODE_SIZE`` 31, a lattice dot 522 px from dot 0, frames without dots
- ``registers``                   blank frames of the testbench                                                                      every address at reset, read-back of the settings, writes to read-only and unused addresses, the code-size limits, the wait for a busy list, ``STATUS`` bits, a setting written during a decode, a record held for 69,535 cycles
-+``overflow``                    frames of 512 drawn dots and lone dots after them                                                  ``overflow_clear``, ``overflow_race`` and ``overflow_resets`` in turn
-+``overflow_clear``              frames of 512 drawn dots and lone dots after them                                                  ``STATUS`` bit 2 at 0 with 512 dots and set by the 513th, read as 1 and then 0, kept through reads of other addresses, writes to ``STATUS``, further drops, a record, a frame and ``rst_reg_n``, and set by a drop during ``rst_reg_n``
-+``overflow_race``               frames of 512 drawn dots and lone dots after them                                                  a read of ``STATUS`` swept a cycle at a time across a drop in three phases of ``clk_reg``, so that one read is served in the cycle of the drop
-+``overflow_resets``             frames of 512 drawn dots and lone dots after them                                                  each reset alone during a read of ``STATUS`` with the flag set, a read held through ``rst_reg_n``, and the first access after each reset
- ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                      each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
- ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                      a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
- ``dense``                       ``dense`` twice, ``full``                                                                          dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
+ ``codes``                       ``codes_n16``, ``codes_n10``, ``codes_n12``, ``codes_n4``, ``codes_n7``, ``quarter``, ``rowvote``, ``double10``, ``double7``  decoded codes in all orientations, codes whose pass-1 peak is twice the pitch, with stray beats before each frame, a stray ``pix_sof`` inside some frames and settings rewritten during every other decode
+ ``frames``                      ``framing``, ``wide``, ``tall``, ``limits``, ``far``, ``wrap``, ``wrap_edge``, ``parts``, ``empty``                           frame shapes, framing rules, ``CONTROL`` 0 and ``CODE_SIZE`` 31, a lattice dot 522 px from dot 0, nearly parallel vectors whose inverse exceeds 18 bits, the two limits of ``m``, a pass-1 peak at 7 times its vector, frames without dots
+ ``registers``                   blank frames of the testbench                                                                                                 every address at reset, read-back of the settings, writes to read-only and unused addresses, the code-size limits, the wait for a busy list, ``STATUS`` bits, a setting written during a decode, a record held for 69,535 cycles
++``overflow``                    frames of 512 drawn dots and lone dots after them                                                                             ``overflow_clear``, ``overflow_race`` and ``overflow_resets`` in turn
++``overflow_clear``              frames of 512 drawn dots and lone dots after them                                                                             ``STATUS`` bit 2 at 0 with 512 dots and set by the 513th, read as 1 and then 0, kept through reads of other addresses, writes to ``STATUS``, further drops, a record, a frame and ``rst_reg_n``, and set by a drop during ``rst_reg_n``
++``overflow_race``               frames of 512 drawn dots and lone dots after them                                                                             a read of ``STATUS`` swept a cycle at a time across a drop in three phases of ``clk_reg``, so that one read is served in the cycle of the drop
++``overflow_resets``             frames of 512 drawn dots and lone dots after them                                                                             each reset alone during a read of ``STATUS`` with the flag set, a read held through ``rst_reg_n``, and the first access after each reset
+ ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                                                 each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
+ ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                                                 a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
+ ``dense``                       ``dense`` twice, ``full``                                                                                                     dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
 @@ -50,7 +54,7 @@
  ``reg_ack`` is low during ``rst_reg_n``, and does not rise during ``rst_n``           every edge of both clocks
  ====================================================================================  =======================================

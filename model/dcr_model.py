@@ -5,6 +5,8 @@ import random
 import sys
 
 VOTE_DEPTH = 24
+SUBMULTIPLES = range(2, 8)
+M_LIMIT = 1 << 17
 LIST_DOTS = 512
 MAX_LINES = 1024
 
@@ -222,6 +224,19 @@ def find_peak(bank):
     return best_bin, best
 
 
+# In pass 1, a peak at a multiple of the code's vector gives way to the bin
+# of its k-th part, for the largest k whose count is at least half the peak's.
+def submultiple_peak(bank, peak_bin, count):
+    px = peak_bin & 31
+    py = peak_bin >> 5
+    best = peak_bin
+    for k in SUBMULTIPLES:
+        part = (((py - 16) // k) + 16) * 32 + px // k
+        if 2 * bank[part] >= count:
+            best = part
+    return best, bank[best]
+
+
 def weighted_mean(num, den):
     return (2 * num + den) // (2 * den)
 
@@ -266,6 +281,8 @@ def lattice_inverse(ax, ay, bx, by):
         (-ay * recip) >> 20,
         (ax * recip) >> 20,
     )
+    if any(not -M_LIMIT <= m < M_LIMIT for m in matrix):
+        return None, det
     return matrix, det
 
 
@@ -445,6 +462,8 @@ def decode(dots, settings=None, revision="A", sequence=0, list_number=0):
         banks, strong_votes, events, second_cycles = vote_pass(
             points, number, vote_min, vote_max, origins, revision)
         peaks = [find_peak(banks[0]), find_peak(banks[1])]
+        if number == 1 and peaks[0][1] and peaks[1][1]:
+            peaks = [submultiple_peak(banks[k], *peaks[k]) for k in (0, 1)]
         record = {"number": number, "banks": banks, "peaks": peaks, "events": events,
                   "strong_votes": strong_votes, "second_cycles": second_cycles,
                   "origins": origins}
@@ -606,6 +625,20 @@ def selftest():
     frame[3][6] = 150
     found = detect(frame, {"DETECT": 20 | (20 << 8)})
     check("window figures of a hand-worked dot", found["records"] == [make_record(21, 12, 10, True)])
+
+    # a peak at twice the pitch gives way to its half, but not to a thinner one
+    bank = [0] * 1024
+    bank[16 * 32 + 20] = 10
+    bank[16 * 32 + 10] = 5
+    check("pass 1 double peak gives way to its half", submultiple_peak(bank, 532, 10) == (522, 5))
+    bank[16 * 32 + 10] = 4
+    check("pass 1 peak kept over a bin below half", submultiple_peak(bank, 532, 10) == (532, 10))
+
+    # an m of 2**17 ends the decode, 2**17 - 1 and -2**17 do not
+    check("m one past 18 bits gives no lattice", lattice_inverse(256, -128, -192, 224)[0] is None)
+    matrix, _ = lattice_inverse(192, 192, 64, 192)
+    check("m at both 18-bit limits is kept", matrix is not None and max(matrix) == M_LIMIT - 1
+          and min(matrix) == -M_LIMIT)
 
     # nine-bin mean rounds halves upwards
     bank = [0] * 1024

@@ -42,7 +42,8 @@ module dcr_lattice
     INV_LOAD,
     INV_MUL,
     INV_CHECK,
-    INV_DIV
+    INV_DIV,
+    INV_END
   } inv_state_t;
 
   inv_state_t inv_state;
@@ -54,13 +55,18 @@ module dcr_lattice
   logic       inv_active;
   logic       m_store;
 
-  // Keep products and recip modulo 2**38. That holds the determinant and bits
-  // 37:20 of each m product, so an m outside 18 bits wraps.
+  // Keep products to 54 bits and recip to 38. A recip of 2**38 or more, or an
+  // m product outside 38 signed bits, gives an m beyond 18 bits and fails
+  // the inverse.
   logic [18:0] acc_low;
   logic [18:0] acc_high;
-  logic [37:0] multiplicand;
+  logic [15:0] acc_top;
+  logic [53:0] multiplicand;
   logic [15:0] multiplier;
   logic [37:0] recip;
+  logic        recip_over;
+  logic        m_over;
+  logic        m_wide;
   logic [31:0] det;
 
   assign det = {acc_high[12:0], acc_low};
@@ -76,22 +82,31 @@ module dcr_lattice
     .gated_clk    (inv_clk)
   );
 
-  // Add one shifted multiplicand a step, from a register. The upper half adds
-  // a cycle after the lower half, with its carry, so no carry chain is longer
-  // than 19 bits. Two more steps after the sixteenth flush both.
+  // Add one shifted multiplicand a step, from a register. Each of the three
+  // parts adds a cycle after the one below it, with its carry, so no carry
+  // chain is longer than 19 bits. Three more steps after the sixteenth flush
+  // them.
   logic        mul_subtract;
-  logic [37:0] term;
-  logic [37:0] term_held;
+  logic [53:0] term;
+  logic [53:0] term_held;
   logic        subtract_held;
   logic [18:0] high_pending;
+  logic [15:0] top_next;
+  logic [15:0] top_pending;
   logic        low_carry;
+  logic        high_carry;
   logic [20:0] low_sum;
-  logic [19:0] high_sum;
+  logic [20:0] high_sum;
+  logic [16:0] top_sum;
 
   assign mul_subtract = multiplier[0] && (inv_negate ^ (inv_step == 6'd15));
-  assign term = (multiplier[0] ? multiplicand : 38'd0) ^ {38{mul_subtract}};
+  assign term = (multiplier[0] ? multiplicand : 54'd0) ^ {54{mul_subtract}};
   assign low_sum = {1'b0, acc_low, subtract_held} + {1'b0, term_held[18:0], subtract_held};
-  assign high_sum = {acc_high, low_carry} + {high_pending, low_carry};
+  assign high_sum = {1'b0, acc_high, low_carry} + {1'b0, high_pending, low_carry};
+  assign top_sum = {acc_top, high_carry} + {top_pending, high_carry};
+
+  // An m fits 18 bits when bits 53:37 of its product agree.
+  assign m_wide = !((&{acc_top, acc_high[18]}) || !(|{acc_top, acc_high[18]}));
 
   // Divide 2**44 by det, one quotient bit in two cycles. The remainder sits in
   // the multiplicand, and the lower half of the trial subtraction is held
@@ -118,10 +133,14 @@ module dcr_lattice
       inv_done <= 1'b0;
       inv_fail <= 1'b0;
       m_store <= 1'b0;
+      m_over <= 1'b0;
     end else begin
       inv_done <= 1'b0;
       inv_fail <= 1'b0;
       m_store <= 1'b0;
+      if (m_store && m_wide) begin
+        m_over <= 1'b1;
+      end
 
       case (inv_state)
         INV_IDLE: begin
@@ -138,13 +157,12 @@ module dcr_lattice
 
         INV_MUL: begin
           inv_step <= inv_step + 6'd1;
-          if (inv_step == 6'd17) begin
+          if (inv_step == 6'd18) begin
             inv_op <= inv_op + 3'd1;
             if (inv_op == 3'd1) begin
               inv_state <= INV_CHECK;
             end else if (inv_op == 3'd5) begin
-              inv_state <= INV_IDLE;
-              inv_done <= 1'b1;
+              inv_state <= INV_END;
               m_store <= 1'b1;
             end else begin
               inv_state <= INV_LOAD;
@@ -154,6 +172,7 @@ module dcr_lattice
         end
 
         INV_CHECK: begin
+          m_over <= 1'b0;
           if (det_positive) begin
             inv_state <= INV_DIV;
             inv_step <= 6'd44;
@@ -175,6 +194,12 @@ module dcr_lattice
           end
         end
 
+        INV_END: begin
+          inv_state <= INV_IDLE;
+          inv_done <= 1'b1;
+          inv_fail <= recip_over || m_over || m_wide;
+        end
+
         default: begin
           inv_state <= INV_IDLE;
         end
@@ -187,48 +212,56 @@ module dcr_lattice
   always_ff @(posedge inv_clk) begin
     case (inv_state)
       INV_LOAD: begin
-        term_held <= 38'd0;
+        term_held <= 54'd0;
         subtract_held <= 1'b0;
         high_pending <= 19'd0;
+        top_next <= 16'd0;
+        top_pending <= 16'd0;
         low_carry <= 1'b0;
+        high_carry <= 1'b0;
         case (inv_op)
           3'd0: begin
             acc_low <= 19'd0;
             acc_high <= 19'd0;
-            multiplicand <= 38'(vec_ax);
+            acc_top <= 16'd0;
+            multiplicand <= 54'(vec_ax);
             multiplier <= vec_by;
             inv_negate <= 1'b0;
           end
           3'd1: begin
-            multiplicand <= 38'(vec_ay);
+            multiplicand <= 54'(vec_ay);
             multiplier <= vec_bx;
             inv_negate <= 1'b1;
           end
           3'd2: begin
             acc_low <= 19'd0;
             acc_high <= 19'd0;
-            multiplicand <= recip;
+            acc_top <= 16'd0;
+            multiplicand <= 54'(recip);
             multiplier <= vec_by;
             inv_negate <= 1'b0;
           end
           3'd3: begin
             acc_low <= 19'd0;
             acc_high <= 19'd0;
-            multiplicand <= recip;
+            acc_top <= 16'd0;
+            multiplicand <= 54'(recip);
             multiplier <= vec_bx;
             inv_negate <= 1'b1;
           end
           3'd4: begin
             acc_low <= 19'd0;
             acc_high <= 19'd0;
-            multiplicand <= recip;
+            acc_top <= 16'd0;
+            multiplicand <= 54'(recip);
             multiplier <= vec_ay;
             inv_negate <= 1'b1;
           end
           default: begin
             acc_low <= 19'd0;
             acc_high <= 19'd0;
-            multiplicand <= recip;
+            acc_top <= 16'd0;
+            multiplicand <= 54'(recip);
             multiplier <= vec_ax;
             inv_negate <= 1'b0;
           end
@@ -239,7 +272,11 @@ module dcr_lattice
         acc_low <= low_sum[19:1];
         low_carry <= low_sum[20];
         acc_high <= high_sum[19:1];
+        high_carry <= high_sum[20];
+        acc_top <= top_sum[16:1];
         high_pending <= term_held[37:19];
+        top_next <= term_held[53:38];
+        top_pending <= top_next;
         term_held <= term;
         subtract_held <= mul_subtract;
         multiplicand <= multiplicand << 1;
@@ -247,7 +284,9 @@ module dcr_lattice
       end
 
       INV_CHECK: begin
-        multiplicand <= 38'd0;
+        multiplicand <= 54'd0;
+        recip <= 38'd0;
+        recip_over <= 1'b0;
       end
 
       INV_DIV: begin
@@ -256,10 +295,11 @@ module dcr_lattice
           div_low_ok <= div_low[17];
         end else begin
           recip <= {recip[36:0], div_high[17]};
+          recip_over <= recip_over || recip[37];
           if (div_high[17]) begin
-            multiplicand <= {7'd0, div_high[15:1], div_low_held};
+            multiplicand <= {23'd0, div_high[15:1], div_low_held};
           end else begin
-            multiplicand <= {7'd0, div_trial[30:0]};
+            multiplicand <= {23'd0, div_trial[30:0]};
           end
         end
       end

@@ -40,6 +40,8 @@ module dcr_peak (
     SCAN,
     SCAN_WAIT,
     FOUND,
+    PART,
+    PART_WAIT,
     NEIGHBOUR,
     NEIGHBOUR_WAIT,
     DIVIDE_P,
@@ -78,17 +80,67 @@ module dcr_peak (
   assign column_word = neighbour_step[0] ? right[4:1] : left[4:1];
   assign neighbour_use = (row >= 7'sd0) & (row <= 7'sd31) & ~(neighbour_step[0] & (left[4:1] == right[4:1]));
 
+  // address the part bins
+  // In pass 1 a bank's peak gives way to the bin of its k-th part, for k from 2 to 7, so that a vote
+  // range that admits multiples of the code's vectors still finds the vectors themselves.
+  logic       part_bank;
+  logic [2:0] part_k;
+  logic [4:0] part_x;
+  logic [4:0] part_y;
+  logic [9:0] part_centre;
+
+  logic [9:0] scan_bin0;
+  logic [9:0] scan_bin1;
+
+  assign part_centre = part_bank ? scan_bin1 : scan_bin0;
+
+  // floor(x / k) and floor((y - 16) / k) + 16, from unsigned sums
+  always_comb begin
+    case (part_k)
+      3'd2: begin
+        part_x = part_centre[4:0] >> 1;
+        part_y = 5'((6'(part_centre[9:5]) >> 1) + 6'd8);
+      end
+      3'd3: begin
+        part_x = 5'(6'(part_centre[4:0]) / 6'd3);
+        part_y = 5'((6'(part_centre[9:5]) + 6'd2) / 6'd3 + 6'd10);
+      end
+      3'd4: begin
+        part_x = part_centre[4:0] >> 2;
+        part_y = 5'((6'(part_centre[9:5]) >> 2) + 6'd12);
+      end
+      3'd5: begin
+        part_x = 5'(6'(part_centre[4:0]) / 6'd5);
+        part_y = 5'((6'(part_centre[9:5]) + 6'd4) / 6'd5 + 6'd12);
+      end
+      3'd6: begin
+        part_x = 5'(6'(part_centre[4:0]) / 6'd6);
+        part_y = 5'((6'(part_centre[9:5]) + 6'd2) / 6'd6 + 6'd13);
+      end
+      default: begin
+        part_x = 5'(6'(part_centre[4:0]) / 6'd7);
+        part_y = 5'((6'(part_centre[9:5]) + 6'd5) / 6'd7 + 6'd13);
+      end
+    endcase
+  end
+
   // read both banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= (state == SCAN) | ((state == NEIGHBOUR) & neighbour_use);
+      rd_en <= (state == SCAN) | (state == PART) | ((state == NEIGHBOUR) & neighbour_use);
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_addr <= (state == SCAN) ? scan_addr : {row[4:0], column_word};
+    if (state == SCAN) begin
+      rd_addr <= scan_addr;
+    end else if (state == PART) begin
+      rd_addr <= {part_y, part_x[4:1]};
+    end else begin
+      rd_addr <= {row[4:0], column_word};
+    end
   end
 
   // follow each word to its arrival
@@ -106,6 +158,43 @@ module dcr_peak (
   always_ff @(posedge clk) begin
     data_addr[0] <= rd_addr;
     data_addr[1] <= data_addr[0];
+  end
+
+  // follow each part read
+  logic [2:0] part_read;
+  logic [2:0] part_arrive [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_read <= 3'd0;
+      part_arrive[0] <= 3'd0;
+      part_arrive[1] <= 3'd0;
+    end else begin
+      part_read <= (state == PART) ? {1'b1, part_bank, part_x[0]} : 3'd0;
+      part_arrive[0] <= part_read;
+      part_arrive[1] <= part_arrive[0];
+    end
+  end
+
+  // take a part bin with at least half the scanned peak's count
+  logic [15:0] scan_count0;
+  logic [15:0] scan_count1;
+  logic [15:0] part_count;
+  logic        part_take0;
+  logic        part_take1;
+
+  assign part_count = part_arrive[1][1] ? (part_arrive[1][0] ? rd_data1[31:16] : rd_data1[15:0])
+                                        : (part_arrive[1][0] ? rd_data0[31:16] : rd_data0[15:0]);
+  assign part_take0 = part_arrive[1][2] & ~part_arrive[1][1] & ({part_count, 1'b0} >= {1'b0, scan_count0});
+  assign part_take1 = part_arrive[1][2] & part_arrive[1][1] & ({part_count, 1'b0} >= {1'b0, scan_count1});
+
+  always_ff @(posedge clk) begin
+    if (state == FOUND) begin
+      scan_bin0 <= peak_bin0;
+      scan_bin1 <= peak_bin1;
+      scan_count0 <= peak_count0;
+      scan_count1 <= peak_count1;
+    end
   end
 
   // keep the running peak, the first bin on a tie
@@ -130,14 +219,14 @@ module dcr_peak (
 
   dcr_clock_gate u_peak0_gate (
     .clk         (clk),
-    .enable      (peak_start | (scanning & take0)),
+    .enable      (peak_start | (scanning & take0) | part_take0),
     .test_enable (scan_en),
     .gated_clk   (peak0_clk)
   );
 
   dcr_clock_gate u_peak1_gate (
     .clk         (clk),
-    .enable      (peak_start | (scanning & take1)),
+    .enable      (peak_start | (scanning & take1) | part_take1),
     .test_enable (scan_en),
     .gated_clk   (peak1_clk)
   );
@@ -149,6 +238,9 @@ module dcr_peak (
     end else if (peak_start) begin
       peak_bin0 <= 10'd0;
       peak_count0 <= 16'd0;
+    end else if (part_take0) begin
+      peak_bin0 <= {data_addr[1], part_arrive[1][0]};
+      peak_count0 <= part_count;
     end else begin
       peak_bin0 <= {data_addr[1], odd0};
       peak_count0 <= odd0 ? rd_data0[31:16] : rd_data0[15:0];
@@ -162,6 +254,9 @@ module dcr_peak (
     end else if (peak_start) begin
       peak_bin1 <= 10'd0;
       peak_count1 <= 16'd0;
+    end else if (part_take1) begin
+      peak_bin1 <= {data_addr[1], part_arrive[1][0]};
+      peak_count1 <= part_count;
     end else begin
       peak_bin1 <= {data_addr[1], odd1};
       peak_count1 <= odd1 ? rd_data1[31:16] : rd_data1[15:0];
@@ -306,6 +401,8 @@ module dcr_peak (
       bank <= 1'b0;
       scan_addr <= 9'd0;
       neighbour_step <= 3'd0;
+      part_bank <= 1'b0;
+      part_k <= 3'd2;
       divide_wait <= 1'b0;
       peak_valid <= 1'b0;
       peak_done <= 1'b0;
@@ -342,12 +439,33 @@ module dcr_peak (
 
         FOUND: begin
           neighbour_step <= 3'd0;
+          part_bank <= 1'b0;
+          part_k <= 3'd2;
           if (peak_count0 == 16'd0 || peak_count1 == 16'd0) begin
             state <= IDLE;
             peak_done <= 1'b1;
             peak_fail <= 1'b1;
+          end else if (coarse) begin
+            state <= PART;
           end else begin
             state <= NEIGHBOUR;
+          end
+        end
+
+        PART: begin
+          part_k <= (part_k == 3'd7) ? 3'd2 : part_k + 3'd1;
+          if (part_k == 3'd7) begin
+            part_bank <= 1'b1;
+            if (part_bank) begin
+              state <= PART_WAIT;
+            end
+          end
+        end
+
+        PART_WAIT: begin
+          if (part_read == 3'd0 && part_arrive[0] == 3'd0 && part_arrive[1] == 3'd0) begin
+            state <= NEIGHBOUR;
+            peak_valid <= 1'b1;
           end
         end
 

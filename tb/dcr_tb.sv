@@ -1019,9 +1019,10 @@ module dcr_tb;
 
   // several code cases
   task automatic test_codes();
-    string names [7];
+    string names [9];
     bit ok;
-    names = '{"codes_n16", "codes_n10", "codes_n12", "codes_n4", "codes_n7", "quarter", "rowvote"};
+    names = '{"codes_n16", "codes_n10", "codes_n12", "codes_n4", "codes_n7", "quarter", "rowvote", "double10",
+              "double7"};
     res_percent = 80;
     gap_percent = 3;
     foreach (names[i]) begin
@@ -1031,13 +1032,13 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [6];
+    string names [9];
     bit ok;
-    names = '{"framing", "wide", "tall", "limits", "far", "empty"};
+    names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin
-      run_case(names[i], i == 0, i == 5, ok);
+      run_case(names[i], i == 0, i == 8, ok);
     end
   endtask
 

@@ -579,6 +579,124 @@ def row_bins(frame, result):
     return "pass 1 row votes %d at 10 px, %d at 20 px" % (bank[16 * 32 + 10], bank[16 * 32 + 20])
 
 
+def single_vectors(frame, result, settings):
+    saved = model.SUBMULTIPLES
+    model.SUBMULTIPLES = range(0)
+    try:
+        plain = model.decode(model.detect(frame.pixels, settings), settings, "A")
+    finally:
+        model.SUBMULTIPLES = saved
+    if plain["status"] == model.STATUS_DECODED:
+        raise SystemExit("%s decodes without the part bins" % frame.note)
+    return "pass 1 peaks %s, %s without the part bins" % (
+        " ".join("%d/%d" % peak for peak in result["passes"][0]["peaks"]),
+        " ".join("%d/%d" % peak for peak in plain["passes"][0]["peaks"]))
+
+
+def double_case(name, pitch, vote_word, purpose):
+    settings = {"CONTROL": 2, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": vote_word, "CODE_SIZE": 16}
+    case = Case(name, settings)
+    case.must_decode = True
+    case.purpose = purpose
+    case.report = lambda frame, result: single_vectors(frame, result, settings)
+
+    # Half the sites are dark, so a dot's first two qualified pairs along a column are as often one
+    # pitch as two pitches long. Seed 2000 doubles b by the single peak rule, seed 2037 both vectors.
+    for seed in (2000, 2037):
+        case.frames.append(code_frame(seed, 16, pitch, 0.0, seed % 8, HIGH, fill=0.5))
+    return case
+
+
+def case_double10():
+    return double_case("double10", 10.0, vote_range(30, 90),
+                       "upright code at 10 px, half its sites dark, with 20 px displacements in range")
+
+
+def case_double7():
+    return double_case("double7", 7.0, model.RESET_SETTINGS["VOTE_RANGE"],
+                       "the codes of double10 at 7 px under the reset VOTE_RANGE, 14 px in range")
+
+
+# White frame with black pixels, each a dot of its own unless a centre is given
+def part_peaks(frame, result):
+    peaks = result["passes"][0]["peaks"]
+    if peaks[1][0] != 16 * 32 + 4:
+        raise SystemExit("parts: pass 1 bank 1 peak at bin %d" % peaks[1][0])
+    bank = result["passes"][0]["banks"][1]
+    return "pass 1 bank 1 votes %d at 4 px, %d at 24 px, %d at 28 px" % (
+        bank[16 * 32 + 4], bank[16 * 32 + 24], bank[16 * 32 + 28])
+
+
+def case_parts():
+    settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
+                "VOTE_RANGE": vote_range(16, 120), "CODE_SIZE": 4}
+    case = Case("parts", settings)
+    case.purpose = "a pass-1 peak at 7 times its vector, found by the last two part bins of bank 1"
+    case.report = part_peaks
+    look = {"background": 200, "depth": (150, 150), "noise": 1.5}
+    rng = random.Random(1900)
+
+    # Pairs of dots 4 px apart, a pair every 28 px down one column. The lower dot of a pair votes 4 and
+    # 28 px, the upper one 24 and 28 px, so 28 px peaks with twice the count at 4 px, which only k = 6
+    # and k = 7 reach. A row of dots 40 px to the right fills bank 0.
+    spots = []
+    for group in range(8):
+        spots.append(spot(rng, 8.0, 6.0 + 28 * group, look))
+        spots.append(spot(rng, 8.0, 10.0 + 28 * group, look))
+    spots += [spot(rng, 48.0 + 10 * k, 100.0, look) for k in range(4)]
+    frame = Frame(24, 220, spots, look, 1901)
+    frame.note = "column of dot pairs"
+    case.frames.append(frame)
+    return case
+
+
+def dark_pixels(beats, lines, points, centres=None):
+    frame = Frame(beats, lines, [(x, y, 255, 0.5, True) for x, y in (centres or points)], None)
+    frame.pixels = [[255] * (4 * beats) for _ in range(lines)]
+    for x, y in points:
+        frame.pixels[y][x] = 0
+    return frame
+
+
+def widest_m(frame, result):
+    ax, ay, bx, by = (model.signed16(v) for v in result["passes"][-1]["vector"])
+    recip = (1 << 44) // result["det"]
+    matrix = [(value * recip) >> 20 for value in (by, -bx, -ay, ax)]
+    return "m %s" % " ".join(str(m) for m in matrix)
+
+
+def case_wrap():
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": 0x00780002, "CODE_SIZE": 5}
+    case = Case("wrap", settings)
+    case.purpose = "six dots give a = (3, -2) and b = (-3, 5) px, so m00 is 145,635"
+    case.report = widest_m
+    frame = dark_pixels(3, 17, ((6, 2), (3, 7), (8, 7), (6, 11), (9, 12), (6, 14)))
+    frame.note = "six black pixels"
+    case.frames.append(frame)
+    return case
+
+
+def case_wrap_edge():
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": 0x00780002, "CODE_SIZE": 5}
+    case = Case("wrap_edge", settings)
+    case.purpose = "an m of 131,072 ends the decode, m of 131,071 and -131,072 do not"
+    case.report = widest_m
+
+    # two black pixels one above the other make one dot between them
+    frame = dark_pixels(3, 17, ((3, 7), (4, 12), (4, 13), (7, 5), (7, 9)),
+                        ((3, 7), (4, 12.5), (7, 5), (7, 9)))
+    frame.note = "m11 one past the limit"
+    case.frames.append(frame)
+
+    frame = dark_pixels(3, 17, ((4, 2), (5, 5), (6, 11), (9, 14)))
+    frame.note = "m00 and m10 at both limits"
+    case.frames.append(frame)
+    return case
+
+
 def case_tall():
     settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
                 "VOTE_RANGE": vote_range(18, 40), "CODE_SIZE": 4}
@@ -761,6 +879,11 @@ def all_cases():
         case_deep(),
         case_far(),
         case_weights(),
+        case_double10(),
+        case_double7(),
+        case_wrap(),
+        case_wrap_edge(),
+        case_parts(),
     ]
 
 

@@ -1,6 +1,6 @@
-// Mutant 92 sampler start
+// Mutant 93 sampler start
 
-module mutant92_start (
+module mutant93_start (
   input  logic               clk,
   input  logic               rst_n,
 

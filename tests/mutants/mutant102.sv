@@ -1,6 +1,6 @@
-// Mutant 99 miter
+// Mutant 102 miter
 
-module mutant99_miter
+module mutant102_miter
   import dcr_pkg::*;
 (
   input  logic               clk,

@@ -1,6 +1,6 @@
-// Mutant 92 miter
+// Mutant 93 miter
 
-module mutant92_miter (
+module mutant93_miter (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -77,7 +77,7 @@ module mutant92_miter (
   end
 
   // Start in reset with both samplers alike. Each start is one that
-  // mutant92_start.sv proves of the sequencer and the lattice.
+  // mutant93_start.sv proves of the sequencer and the lattice.
   always @* begin
     if (!started) begin
       assume (!rst_n);
