@@ -37,7 +37,7 @@ The block's supply pins are its vertical TopMetal1 straps (``VDD`` and ``VSS``, 
 Clocks and resets
 -----------------
 
-``clk`` runs at 8.51 ns and ``clk_reg`` at 20 ns, asynchronous to each other. Both must run while either reset is asserted. Hold each reset low for at least 200 ns. The block synchronizes the release of each reset in its own domain, so you may release them in any order and at any time.
+``clk`` runs at 8.51 ns and ``clk_reg`` at 20 ns, asynchronous to each other. The register handshake works at any ratio of the two, but a detector threshold whose write is requested after a frame end stays out of that frame only while the ``clk_reg`` period is at least 1.5 ``clk`` periods (12.77 ns), which 20 ns meets. Both clocks must run while either reset is asserted. Hold each reset low for at least 200 ns. The block synchronizes the release of each reset in its own domain, so you may release them in any order and at any time.
 
 In test, ``scan_en`` and ``scan_mode`` at 1 select the shift mode at 40 ns on both clocks. Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``. ``scan_mode`` passes both reset ports straight to the registers, so hold the resets inactive while shifting.
 
@@ -46,7 +46,7 @@ Timing views and constraints
 
 ``constraints/dcr_func.sdc`` and ``constraints/dcr_shift.sdc`` are the block's constraints by mode. Port delays count from the mean clock arrival at the block's registers. The only exceptions are the bounds on the register crossing and on the two reset inputs, and each carries its reason in the file.
 
-The register port uses a four-phase handshake that tolerates any clock ratio. The interface description gives its rules.
+The register port uses a four-phase handshake, whose rules are in the interface description.
 
 ``make views`` writes the hand-off views of the routed block into ``build/dcr/views``:
 

@@ -42,23 +42,24 @@ Pixel stream
 
 A beat is accepted in each cycle in which ``pix_valid`` and ``pix_ready`` are high. ``pix_valid`` may fall at any beat, and ``pix_ready`` can fall at any beat. The flags are read only on accepted beats. ``pix_eof`` is taken as a line end too.
 
-==================================================  ==========================================================================================================================================
+==================================================  ==============================================================================================================================================================================================================================================
 case                                                outcome
-==================================================  ==========================================================================================================================================
+==================================================  ==============================================================================================================================================================================================================================================
 beats before the first ``pix_sof``                  accepted and discarded. This holds after each reset and after every frame end
 ``pix_sof`` while a frame is open                   ignored. The beat is an ordinary beat of the open frame
-frame end while the decoder holds the other list    ``pix_ready`` stays low from the cycle after the ``pix_eof`` beat until that list is free, so the next frame never starts on a list in use
+frame end                                           ``pix_ready`` is low in the two cycles after the ``pix_eof`` beat, even when the next list is free
+frame end while the decoder holds the other list    ``pix_ready`` stays low from the cycle after the ``pix_eof`` beat until that list is free. It rises in the third cycle after the one in which the last word of that list's record is accepted, so the next frame never starts on a list in use
 frame start while the decoder holds the other list  accepted. The frame fills the free list
 more than 512 dots in a frame                       the first 512 are kept. The rest are dropped and the list-full flag of that frame is set
 FIFO at 16 entries or more                          ``pix_ready`` is low in the next cycle. No dot is lost
-==================================================  ==========================================================================================================================================
+==================================================  ==============================================================================================================================================================================================================================================
 
 ``pix_ready`` is low while ``rst_n`` is asserted and for at least two cycles after its release.
 
 Result stream
 -------------
 
-Each decode sends one record. A word is transferred in each cycle in which ``res_valid`` and ``res_ready`` are high. While ``res_valid`` is high and ``res_ready`` low, ``res_data`` and ``res_last`` stay unchanged. ``res_valid`` may be low between the words of a record.
+Each decode sends one record. A word is transferred in each cycle in which ``res_valid`` and ``res_ready`` are high. Once ``res_valid`` is high, ``res_valid``, ``res_data`` and ``res_last`` stay unchanged until the word is accepted. ``res_valid`` may be low between the words of a record.
 
 The record is a header word and, when its status is ``decoded``, ``ceil(N*N / 32)`` code words. ``res_last`` marks the last word, which is the header alone for every other status.
 
@@ -91,49 +92,49 @@ Register port
 
 The port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and ``reg_ack`` falls after it. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. An access takes about 12 cycles of ``clk_reg``.
 
-======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+======================================================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 case                                                    outcome
-======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+======================================================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 write to a read-only or unused address                  ignored, and acknowledged
 read of an unused address                               returns 0
 read of a word that hardware updates in the same cycle  returns the value before that update. Every field of one word comes from the same cycle, so a word is never torn
-write of a setting during a frame                       detector thresholds act from the next beat. Write them between frames, since a frame that sees both values has no defined dot list
+write of a setting during a frame                       detector thresholds apply to the windows compared after the register file takes the write, which can belong to beats accepted up to 6 cycles before it. Write them between frames, since a frame that sees both values has no defined dot list. With a ``clk_reg`` period of at least 1.5 ``clk`` periods, a write whose ``reg_req`` rises after the ``pix_eof`` beat never reaches that frame
 write of a setting during a decode                      passes, vote range and code size are taken when a decode starts, so the write acts from the next decode
-``rst_n`` during an access                              the access waits without ``reg_ack`` and is carried out once ``rst_n`` has been released. A write then takes effect after the reset, and a read returns the value after it. An access that the ``clk`` side has already served when ``rst_n`` is asserted can still be acknowledged up to two ``clk_reg`` cycles into the reset, because the reset reaches the port only through a synchronizer. Such a write is then cleared by the reset, and such a read returns the value from before it
+``rst_n`` during an access                              the access waits without ``reg_ack`` and is carried out once ``rst_n`` has been released. A write then takes effect after the reset, and a read returns the value after it. An access that the ``clk`` side has already served when ``rst_n`` is asserted can still be acknowledged up to two ``clk_reg`` cycles into the reset, because the reset reaches the port only through a synchronizer. Such a write is then cleared by the reset, and such a read returns the value from before it. An acknowledge that is already high stays high until ``reg_req`` falls, and the access is not served again
 ``rst_reg_n`` during an access                          ``reg_ack`` falls at once. A write that the ``clk`` side has already taken stays written, otherwise it has no effect, and it never takes effect in part. A read returns nothing
 idle port during either reset                           no access is made
 ``reg_req`` held high through ``rst_reg_n``             taken as a new access once the reset has been released
 first access after a reset ends                         served normally, once both resets are released
-======================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+======================================================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Registers
 ---------
 
-Settings are read and written. Everything else is read-only. Vectors are two's complement in 1/64 pixel.
+Settings are read and written. Everything else is read-only. Bits outside the fields are ignored on write and read 0. Vectors are two's complement in 1/64 pixel.
 
-=======  =================  ====  ================================================================================================  ======
-address  name               type  fields                                                                                            reset
-=======  =================  ====  ================================================================================================  ======
+=======  =================  ====  =========================================================================================================================================================================================================================================================================================================================================================================================================================  ======
+address  name               type  fields                                                                                                                                                                                                                                                                                                                                                                                                                     reset
+=======  =================  ====  =========================================================================================================================================================================================================================================================================================================================================================================================================================  ======
 0x00     ``ID``             RO    32'h4443_5201
-0x01     ``CONTROL``        RW    [1:0] vote passes (0 acts as 1)                                                                   3
-0x02     ``DETECT``         RW    [7:0] contrast threshold, [15:8] strong threshold                                                 20, 60
-0x03     ``VOTE_RANGE``     RW    [8:0] minimum and [24:16] maximum of ``|dx| + |dy|``, quarter pixels                              24, 72
-0x04     ``CODE_SIZE``      RW    [4:0] code size ``N``, read back as written and limited to 4 to 16 when a decode starts           16
-0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] list overflow (revision B), [3] frame open    0
-0x06     ``LIST``           RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder  0
-0x07     ``FRAMES``         RO    [15:0] records sent, modulo 65,536                                                                0
-0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1                                                0
-0x09     ``PEAK_COUNT1``    RO    [15:0] bank 0 and [31:16] bank 1 peak count of pass 1                                             0
-0x0a     ``PEAK_BIN2``      RO    as ``PEAK_BIN1``, pass 2                                                                          0
-0x0b     ``PEAK_COUNT2``    RO    as ``PEAK_COUNT1``, pass 2                                                                        0
-0x0c     ``PEAK_BIN3``      RO    as ``PEAK_BIN1``, pass 3                                                                          0
-0x0d     ``PEAK_COUNT3``    RO    as ``PEAK_COUNT1``, pass 3                                                                        0
-0x0e     ``VECTOR_A``       RO    [15:0] ``ax``, [31:16] ``ay`` of the last pass                                                    0
-0x0f     ``VECTOR_B``       RO    [15:0] ``bx``, [31:16] ``by`` of the last pass                                                    0
-0x10     ``STRONG_VOTES``   RO    [15:0] bank 0 and [31:16] bank 1 votes of strong pairs in the last pass                           0
-0x11     ``DECODE_CYCLES``  RO    [15:0] cycles of the last decode, from its start to its last result word, saturating at 65,535    0
-0x12     ``LAST_HEADER``    RO    the last header word sent                                                                         0
-=======  =================  ====  ================================================================================================  ======
+0x01     ``CONTROL``        RW    [1:0] vote passes (0 acts as 1)                                                                                                                                                                                                                                                                                                                                                                                            3
+0x02     ``DETECT``         RW    [7:0] contrast threshold, [15:8] strong threshold                                                                                                                                                                                                                                                                                                                                                                          20, 60
+0x03     ``VOTE_RANGE``     RW    [8:0] minimum and [24:16] maximum of ``|dx| + |dy|``, quarter pixels                                                                                                                                                                                                                                                                                                                                                       24, 72
+0x04     ``CODE_SIZE``      RW    [4:0] code size ``N``, read back as written and limited to 4 to 16 when a decode starts                                                                                                                                                                                                                                                                                                                                    16
+0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] list overflow (revision B), [3] frame open                                                                                                                                                                                                                                                                                                                             0
+0x06     ``LIST``           RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder                                                                                                                                                                                                                                                                                                                           0
+0x07     ``FRAMES``         RO    [15:0] records sent, modulo 65,536                                                                                                                                                                                                                                                                                                                                                                                         0
+0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1                                                                                                                                                                                                                                                                                                                                                                         0
+0x09     ``PEAK_COUNT1``    RO    [15:0] bank 0 and [31:16] bank 1 peak count of pass 1                                                                                                                                                                                                                                                                                                                                                                      0
+0x0a     ``PEAK_BIN2``      RO    as ``PEAK_BIN1``, pass 2                                                                                                                                                                                                                                                                                                                                                                                                   0
+0x0b     ``PEAK_COUNT2``    RO    as ``PEAK_COUNT1``, pass 2                                                                                                                                                                                                                                                                                                                                                                                                 0
+0x0c     ``PEAK_BIN3``      RO    as ``PEAK_BIN1``, pass 3                                                                                                                                                                                                                                                                                                                                                                                                   0
+0x0d     ``PEAK_COUNT3``    RO    as ``PEAK_COUNT1``, pass 3                                                                                                                                                                                                                                                                                                                                                                                                 0
+0x0e     ``VECTOR_A``       RO    [15:0] ``ax``, [31:16] ``ay`` of the last pass                                                                                                                                                                                                                                                                                                                                                                             0
+0x0f     ``VECTOR_B``       RO    [15:0] ``bx``, [31:16] ``by`` of the last pass                                                                                                                                                                                                                                                                                                                                                                             0
+0x10     ``STRONG_VOTES``   RO    [15:0] bank 0 and [31:16] bank 1 votes of strong pairs in the last pass                                                                                                                                                                                                                                                                                                                                                    0
+0x11     ``DECODE_CYCLES``  RO    [15:0] cycles of the last decode, saturating at 65,535. The count runs from the cycle after the decoder takes the list to the cycle in which the record's last word is accepted, both included. An idle decoder takes a list 12 cycles after its ``pix_eof`` beat, plus one for each dot still ahead of the frame end in the FIFO. A list that waited is taken 2 cycles after the previous record's last word is accepted  0
+0x12     ``LAST_HEADER``    RO    the last header word sent                                                                                                                                                                                                                                                                                                                                                                                                  0
+=======  =================  ====  =========================================================================================================================================================================================================================================================================================================================================================================================================================  ======
 
 Addresses 0x13 to 0x1f are unused.
 

@@ -87,7 +87,7 @@ Vote pass
 
 Every pass starts by clearing both histogram banks. A bank holds 1,024 bins of 16-bit counts, two to a 32-bit word: bin ``b`` lies in word ``b >> 1``, bits 15:0 for an even ``b`` and 31:16 for an odd one.
 
-The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH`` most recent predecessors ``m = n-1, n-2, ...`` (those that exist). For each pair:
+The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH`` (24) most recent predecessors ``m = n-1, n-2, ...`` (those that exist). For each pair:
 
 1. ``(dx, dy) = (x_n - x_m, y_n - y_m)`` in quarter pixels.
 2. The pair qualifies only if ``V_min <= |dx| + |dy| <= V_max`` (``VOTE_RANGE``).
@@ -96,7 +96,7 @@ The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH``
 
 Of the qualified pairs of a dot, each bank counts the first two in the order of ``m``, nearest predecessor first, and drops the rest. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and both revisions count such votes in ``STRONG_VOTES``.
 
-Bank 0 collects displacements along the code's rows and bank 1 those along its columns. Neighbours along a row therefore never take the vote of a column neighbour, and the two lattice vectors are never parallel.
+Bank 0 collects displacements along the code's rows and bank 1 those along its columns. Neighbours along a row therefore never take the vote of a column neighbour. A displacement near 45 degrees is split between the banks, however: ``(4k, 4k)`` votes in bank 0 and ``(4k, 4k + 1)`` in bank 1, and in pass 1 both fall into bins of the same values. Where both banks peak there, the two vectors of pass 1 are parallel or nearly so. When their means are equal, ``a = b``, ``det`` is 0 and a decode of one pass ends with status ``no lattice``. Passes 2 and 3 bin the two sides of the diagonal apart, so their vectors differ by about a quarter pixel and ``det`` stays small and positive.
 
 Peak and vector
 ~~~~~~~~~~~~~~~
@@ -116,7 +116,25 @@ pass  primary value       secondary value
 
 Each mean is ``floor((2 * num + den) / (2 * den))``, with ``num`` the sum of count times value and ``den`` the sum of counts. It is rounded to the nearest 1/64 pixel, halves upwards. Vector ``a = (ax, ay)`` comes from bank 0, whose primary is ``x``, and ``b = (bx, by)`` from bank 1, whose primary is ``y``.
 
-The window origin of a bank for the next pass is its vector rounded to quarter pixels, less 16: ``op = ((vp + 8) >> 4) - 16`` and ``os = ((vs + 8) >> 4) - 16``, with ``vp`` and ``vs`` the vector's primary and secondary components. Passes 2 and 3 so count every quarter-pixel displacement within 4 pixels of the last vector in a bin of its own, and the mean of the nine bins is the mean of those votes, with four more fraction bits than a dot position. A site 15 pitches from the origin is then placed within a small fraction of a site.
+The window origin of a bank for the next pass is its vector rounded to quarter pixels, less 16: ``op = ((vp + 8) >> 4) - 16`` and ``os = ((vs + 8) >> 4) - 16``, with ``vp`` and ``vs`` the vector's primary and secondary components. Passes 2 and 3 so count every quarter-pixel displacement within 4 pixels of the last vector in a bin of its own. The nine bins hold only the votes within a quarter pixel of the peak bin on each side, so where the displacements spread wider, as they do for wide dots, the mean is cut off on one side and drawn towards the peak bin. The error grows with a site's distance from dot 0. The bins of pass 1 are a pixel wide, and a bin's value lies up to 3/8 pixel from the displacements that it holds, so with one pass site 15 of an upright 16 by 16 code at 10 px pitch lands about half a site short, and the code is not read.
+
+With three passes, a 16 by 16 code of 6 to 16 px pitch is read where its dots have a spread (Gaussian sigma) of 0.4 to 0.8 px, and smaller codes take wider dots. Beyond that most decodes that fail end with status ``orientation`` or ``size``, but a record can also carry status ``decoded`` with wrong bits. The reference model gives these rates (``python3 tests/spread_trials.py``) on frames drawn like the testbench's code cases (dots 150 to 170 deep on a background of 200, pixel noise of sigma 3, contrast threshold 14), in random orientations and with a vote range that admits the row and column neighbours alone. The R-1 code has the vectors of design review row R-1, (6.11, -0.11) and (0.11, 6.11) px, and the random codes a pitch of 6 to 16 px, turned by up to 15 degrees.
+
+=========  ======  =========  ==========  ===============  ==============
+code       ``N``   passes     spread, px  decoded          wrong bits
+=========  ======  =========  ==========  ===============  ==============
+R-1        16      1          0.7 to 0.8  0 of 200         0
+R-1        16      3          0.4 to 0.6  200 of 200       0
+R-1        16      3          0.7 to 0.8  1,000 of 1,000   0
+R-1        16      3          0.8 to 0.9  892 of 1,000     2
+R-1        16      3          0.9 to 1.2  645 of 1,000     0
+R-1        8       3          1.2 to 1.5  200 of 200       0
+random     16      3          0.4 to 0.6  399 of 400       0
+random     16      3          0.7 to 0.8  400 of 400       0
+random     16      3          0.9 to 1.0  342 of 400       1
+random     16      3          1.2 to 1.5  220 of 400       0
+random     8       3          1.2 to 1.5  345 of 400       0
+=========  ======  =========  ==========  ===============  ==============
 
 Lattice inverse
 ~~~~~~~~~~~~~~~
@@ -304,7 +322,7 @@ event                what happens
 minimum length       each reset is held low for at least 200 ns (10 cycles of ``clk_reg``, 23 of ``clk``) with both clocks running. That covers both reset synchronizers, the cross-domain level synchronizers and a whole handshake round trip
 ===================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
-No port takes a transfer while the logic behind it is in reset: ``pix_ready``, ``res_valid`` and ``reg_ack`` are low until it has been released. In ``scan_mode`` the reset synchronizers pass the reset ports straight through.
+No port takes a transfer while the logic behind it is in reset: ``pix_ready``, ``res_valid`` and ``reg_ack`` are low until it has been released. An access that the register file served before ``rst_n`` is the exception. Its ``reg_ack`` can still rise in the first two ``clk_reg`` cycles of the reset, an acknowledge that is already high stays high until ``reg_req`` falls, and the access is not served again. In ``scan_mode`` the reset synchronizers pass the reset ports straight through.
 
 Scan
 ----
