@@ -238,9 +238,10 @@ signoff-b: revb-signoff
 signoff-flag:
 	$(MAKE) $(FLAG_ONLY) revb-signoff
 
-# Judge a revision B variant, built on revision A's final database. Each
-# variant is a level of its own, named by REVB_LEVEL, with the same limits
-# and frozen table.
+# Judge a revision B variant, built on revision A's final database, by its
+# sign-off run and then the project checks of revb-checks. Each variant is a
+# level of its own, named by REVB_LEVEL, with the same limits and frozen
+# table.
 REVB_LEVEL ?= $(DESIGN)_revb
 
 revb-signoff:

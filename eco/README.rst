@@ -1,7 +1,7 @@
 Revision B changes
 ==================
 
-This folder holds the two changes of revision B. Each is a patch of revision A's sources and a script on revision A's routed database. ``rtl/``, ``model/`` and ``tb/`` stay at revision A, and ``make`` applies the patches of the changes in ``REVB_CHANGES`` to copies in ``build/revb/``. ``make signoff`` also builds the flag-only variant in ``build/revb_flag/`` and judges it as the level ``dcr_revb_flag`` (``signoff/dcr_revb.toml`` with ``-D level=dcr_revb_flag -D revb=build/revb_flag``). Every patch is a unified diff that applies with ``patch -p1`` from the repository root, alone or with the other change's patch in either order. The rules of both changes are in the specification, section Revision B, and in the interface description.
+This folder holds the two changes of revision B. Each is a patch of revision A's sources and a script on revision A's routed database. ``rtl/``, ``model/`` and ``tb/`` stay at revision A, and ``make`` applies the patches of the changes in ``REVB_CHANGES`` to copies in ``build/revb/``. ``make signoff`` also builds the flag-only variant in ``build/revb_flag/`` and judges it as the level ``dcr_revb_flag`` (``signoff/dcr_revb.toml`` with ``-D level=dcr_revb_flag -D revb=build/revb_flag``). After each variant's sign-off run it runs the project checks of ``make revb-checks`` on that variant, which ``scripts/README.rst`` lists. Every patch is a unified diff that applies with ``patch -p1`` from the repository root, alone or with the other change's patch in either order. The rules of both changes are in the specification, section Revision B, and in the interface description.
 
 ===============================  ===================================================================================================================
 file                             contents

@@ -10,11 +10,11 @@ REVB_ECO_INPUTS = $(BUILD)/final.odb $(BUILD)/final.gds eco/revb.tcl $(foreach c
   $(DCR_SDC) $(SETUP) $(LIB)/extract.tcl $(LIB)/stream.py
 REVB_VIEWS_INPUTS = $(REVB_BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: revb-final revb-views revb-checks check-base-xor check-revb-spares
+.PHONY: revb-final revb-views revb-checks check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
 
 revb-final: $(REVB_BUILD)/final.gds
 revb-views: $(REVB_BUILD)/views/dcr_top.lef
-revb-checks: check-base-xor check-revb-spares
+revb-checks: check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
 
 # Hash the inputs together with the selected changes, so that the ECO runs
 # again for another variant as well as for new content
@@ -55,3 +55,19 @@ check-revb-spares:
 	  before=$(REVB_BUILD)/$$change.odb; \
 	done; \
 	exit $$status
+
+# Reset X-check of the patched RTL, its synthesis and the ECO netlist
+check-revb-xrtl:
+	python3 scripts/reset_xcheck.py --rtl $(REVB_RTL)
+
+check-revb-xsynth:
+	python3 scripts/reset_xcheck.py --netlist $(REVB_DIR)/dcr/1_synth.v
+
+check-revb-xfinal:
+	python3 scripts/reset_xcheck.py --netlist $(REVB_BUILD)/final.v
+
+# Scan shift through the chains traced in the ECO netlist, which must be
+# revision A's chains as stitched, because the changes leave every scan
+# connection in place
+check-revb-scan:
+	python3 scripts/scan_shift_sim.py --netlist $(REVB_BUILD)/final.v --chains $(REPORTS)/scan_chains.txt

@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "reset_xcheck_tb.sv"
-CONTROL_OUTPUTS = ["pix_ready", "res_valid", "res_last", "reg_ack"]
+CONTROL_OUTPUTS = ["pix_ready", "res_valid", "res_last", "reg_ack", "reg_rdata"]
 SRAM_MASTERS = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
@@ -77,7 +77,10 @@ def run(command, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="gate netlist of dcr_top instead of the RTL")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="gate netlist of dcr_top instead of the RTL")
+    source.add_argument("--rtl", nargs="+", metavar="FILE",
+                        help="RTL files in compile order instead of rtl/, for example a patched copy")
     parser.add_argument("--cycles", type=int, default=200, help="clk cycles checked after the release")
     parser.add_argument("--work", help="folder for the build and logs (a new one in /tmp by default)")
     parser.add_argument("--self-test", action="store_true",
@@ -104,8 +107,12 @@ def main():
         design = [netlist]
         kind = f"netlist {netlist}"
     else:
-        design = rtl_sources()
-        kind = f"RTL, {len(design)} files"
+        design = [Path(path) for path in args.rtl] if args.rtl else rtl_sources()
+        missing = [str(path) for path in design if not path.is_file()]
+        if missing:
+            print(f"FAIL  design: there is no RTL file {missing[0]}")
+            sys.exit(1)
+        kind = f"RTL, {len(design)} files in {', '.join(sorted({str(path.parent) for path in design}))}"
 
     # Cut rst_n for the self-test
     if args.self_test:

@@ -20,6 +20,11 @@ SRAM_MASTERS = [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
 ]
 
+# Netlist statements
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.MULTILINE)
+
 # Yosys builds no model of the clock gate from Liberty, so the script adds
 # this one. The latch follows GATE or SCE while CLK is low.
 CLOCK_GATE_MODEL = """
@@ -34,13 +39,66 @@ endmodule
 """
 
 
-def read_lengths(report):
-    lengths = {}
+def read_report(report):
+    chains = {}
     for line in report.read_text().splitlines():
-        fields = line.split()
-        if len(fields) >= 3 and fields[0].isdigit():
-            lengths[int(fields[0])] = int(fields[2])
-    return [lengths.get(index) for index in range(CHAINS)]
+        fields = line.split(None, 4)
+        if len(fields) == 5 and fields[0].isdigit():
+            first, last = (name.strip().replace("\\", "") for name in fields[4].split(", "))
+            chains[int(fields[0])] = (int(fields[2]), first, last)
+    return chains
+
+
+def plain(name):
+    return name.strip().lstrip("\\").strip()
+
+
+# Read every cell and its pin connections from a flat netlist
+def read_netlist(netlist, outputs):
+    instances = {}
+    drivers = {}
+    text = netlist.read_text()
+    for master, name, body in INSTANCE.findall(text):
+        if master == "module":
+            continue
+        pins = {pin: plain(net) for pin, net in PIN.findall(body)}
+        instances[plain(name)] = (master, pins)
+        for pin in outputs.get(master, ()):
+            if pins.get(pin):
+                drivers[pins[pin]] = (plain(name), pin)
+    aliases = {plain(target): plain(source) for target, source in ASSIGN.findall(text)}
+    return instances, drivers, aliases
+
+
+# Walk back from scan_out through Q to SCD links, buffers and inverters
+def trace_chain(index, instances, drivers, aliases):
+    net = f"scan_out[{index}]"
+    reached = net
+    flops = []
+    inversions = 0
+    while net != f"scan_in[{index}]":
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in drivers:
+            return flops[::-1], f"{net} at {reached} is driven by no cell and is not scan_in[{index}]"
+        name, pin = drivers[net]
+        master, pins = instances[name]
+        if master.startswith("sg13g2_sdf") and pin == "Q":
+            if name in flops:
+                return flops[::-1], f"loop through {name}"
+            flops.append(name)
+            net = pins.get("SCD", "")
+            reached = f"{name}/SCD"
+        elif re.match(r"sg13g2_(buf|dlygate|inv)", master):
+            inversions += master.startswith("sg13g2_inv")
+            net = pins.get("A", "")
+            reached = f"{name}/A"
+        else:
+            return flops[::-1], f"{net} at {reached} is driven by {name}/{pin} ({master})"
+    if inversions % 2:
+        return flops[::-1], f"{inversions} inverters on the chain"
+    return flops[::-1], ""
 
 
 def kit_files():
@@ -73,14 +131,6 @@ def cut_scan_data(netlist, instance, copy):
     return count
 
 
-def last_flop(report, chain):
-    for line in report.read_text().splitlines():
-        fields = line.split(None, 4)
-        if len(fields) == 5 and fields[0] == str(chain):
-            return fields[4].split(", ")[-1].strip()
-    return None
-
-
 def run(command, log, cwd=None):
     print(f"scan_shift: {' '.join(str(part) for part in command[:3])} ...", flush=True)
     start = time.time()
@@ -93,7 +143,7 @@ def run(command, log, cwd=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/dcr/3_stitch.v", help="gate netlist of dcr_top with stitched chains")
-    parser.add_argument("--chains", default="build/dcr/reports/scan_chains.txt", help="chain report of the stitch stage")
+    parser.add_argument("--chains", default="build/dcr/reports/scan_chains.txt", help="chain report of the stitch stage, which the chains traced in the netlist must match")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random bits")
     parser.add_argument("--work", help="folder for the build and logs (a new one in /tmp by default)")
     parser.add_argument("--self-test", action="store_true",
@@ -115,11 +165,11 @@ def main():
             print(f"FAIL  inputs: there is no {path}")
             sys.exit(1)
 
-    lengths = read_lengths(report)
-    if None in lengths or min(lengths) < 1:
-        print(f"FAIL  inputs: {report} gives no length for every chain ({lengths})")
+    reference = read_report(report)
+    if sorted(reference) != list(range(CHAINS)) or min(length for length, _, _ in reference.values()) < 1:
+        print(f"FAIL  inputs: {report} does not list {CHAINS} chains with their flops")
         sys.exit(1)
-    print(f"scan_shift: chain lengths {lengths} from {report}", flush=True)
+    print(f"scan_shift: chain lengths {[reference[index][0] for index in range(CHAINS)]} in {report}", flush=True)
 
     work = Path(args.work) if args.work else Path(tempfile.mkdtemp(prefix="scan_shift_", dir="/tmp"))
     work.mkdir(parents=True, exist_ok=True)
@@ -127,9 +177,9 @@ def main():
     # Cut one link for the self-test
     cut_chain = 3
     if args.self_test:
-        instance = last_flop(report, cut_chain)
+        instance = reference[cut_chain][2]
         copy = work / "cut_netlist.v"
-        if instance is None or cut_scan_data(netlist, instance, copy) != 1:
+        if cut_scan_data(netlist, instance, copy) != 1:
             print(f"FAIL  self-test: could not find the scan data pin of {instance} in {netlist}")
             sys.exit(1)
         print(f"scan_shift: self-test, SCD of {instance} (last of chain {cut_chain}) tied low in {copy}", flush=True)
@@ -143,8 +193,38 @@ def main():
     if result.returncode != 0 or not cells.is_file():
         print(f"FAIL  cells: yosys stopped with code {result.returncode}")
         sys.exit(1)
+    outputs = {}
+    for master, body in re.findall(r"^module (\w+)\((.*?)^endmodule", cells.read_text(), re.MULTILINE | re.DOTALL):
+        outputs[master] = re.findall(r"^\s*output (\w+);", body, re.MULTILINE)
     with cells.open("a") as channel:
         channel.write(CLOCK_GATE_MODEL)
+
+    # Trace each chain in the netlist and hold it to the report
+    instances, drivers, aliases = read_netlist(netlist, outputs)
+    print(f"scan_shift: {len(instances)} cells read from {netlist}", flush=True)
+    failed = set()
+    lengths = []
+    on_chains = set()
+    for index in range(CHAINS):
+        flops, problem = trace_chain(index, instances, drivers, aliases)
+        on_chains.update(flops)
+        length, first, last = reference[index]
+        if not problem and not flops:
+            problem = f"scan_out[{index}] follows scan_in[{index}] without a flop"
+        if not problem and (len(flops), flops[0], flops[-1]) != (length, first, last):
+            problem = f"{len(flops)} flops from {flops[0]} to {flops[-1]}, the report has {length} from {first} to {last}"
+        if problem:
+            failed.add(index)
+            print(f"FAIL  trace {index}: {problem}", flush=True)
+        else:
+            print(f"PASS  trace {index}: {length} flops from {first} to {last}, as in the report", flush=True)
+        lengths.append(len(flops) if not problem else length)
+    scan_flops = {name for name, (master, _) in instances.items() if master.startswith("sg13g2_sdf")}
+    stray = sorted(scan_flops - on_chains)
+    if stray:
+        print(f"FAIL  flops: {len(stray)} of {len(scan_flops)} scan flops on no chain, first {stray[0]}", flush=True)
+    else:
+        print(f"PASS  flops: all {len(scan_flops)} scan flops on the chains", flush=True)
 
     # Compile bench, netlist and models with Verilator
     build = work / "obj"
@@ -170,17 +250,22 @@ def main():
         if line.startswith(("scan_shift", "PASS", "FAIL")):
             print(line, flush=True)
     verdicts = {int(chain): verdict for verdict, chain in re.findall(r"^(PASS|FAIL)  chain (\d+):", output, re.MULTILINE)}
-    failed = sorted(chain for chain, verdict in verdicts.items() if verdict == "FAIL")
+    failed.update(chain for chain, verdict in verdicts.items() if verdict == "FAIL")
+    failed = sorted(failed)
     if result.returncode != 0 or len(verdicts) != CHAINS:
         print(f"FAIL  simulation: code {result.returncode}, verdicts for {len(verdicts)} of {CHAINS} chains (see {work / 'simulate.log'})")
         sys.exit(1)
 
+    # A cut chain leaves the flops ahead of the cut on no chain, which the
+    # self-test accepts
     if args.self_test:
         caught = failed == [cut_chain]
         print(f"self-test {'PASS' if caught else 'FAIL'}: chains failing {failed}, expected [{cut_chain}] alone")
         sys.exit(0 if caught else 1)
-    print(f"scan_shift_sim {'PASS' if not failed else 'FAIL'}: {CHAINS - len(failed)} of {CHAINS} chains, lengths {lengths}")
-    sys.exit(1 if failed else 0)
+    passed = not failed and not stray
+    print(f"scan_shift_sim {'PASS' if passed else 'FAIL'}: {CHAINS - len(failed)} of {CHAINS} chains, lengths {lengths}, "
+          f"{len(scan_flops) - len(stray)} of {len(scan_flops)} scan flops on them")
+    sys.exit(0 if passed else 1)
 
 
 main()

@@ -88,6 +88,7 @@ module reset_xcheck_tb;
   real  first_res_valid = -1.0;
   real  first_res_last = -1.0;
   real  first_reg_ack = -1.0;
+  real  first_reg_rdata = -1.0;
 
   // Sample the clk outputs halfway through each cycle
   always @(negedge clk) begin
@@ -126,8 +127,11 @@ module reset_xcheck_tb;
       end
       if (reg_ack === 1'b1) begin
         reg_rdata_samples++;
-        if ($isunknown(reg_rdata))
+        if ($isunknown(reg_rdata)) begin
           unknown_reg_rdata++;
+          if (first_reg_rdata < 0.0)
+            first_reg_rdata = $realtime;
+        end
       end
     end
   end
@@ -156,7 +160,9 @@ module reset_xcheck_tb;
 
   // Report one control output, which fails on any unknown sample
   task automatic report_control(input string name, input int unknown, input int samples, input real first);
-    if (unknown == 0)
+    if (samples == 0)
+      $display("FAIL  %s: never sampled", name);
+    else if (unknown == 0)
       $display("PASS  %s: known in %0d of %0d samples", name, samples, samples);
     else
       $display("FAIL  %s: unknown in %0d of %0d samples, first at %0.2f ns", name, unknown, samples, first);
@@ -226,9 +232,10 @@ module reset_xcheck_tb;
     report_control("reg_ack", unknown_reg_ack, reg_samples, first_reg_ack);
     report_data("res_data", unknown_res_data, clk_samples);
     report_data("scan_out", unknown_scan_out, clk_samples);
-    report_data("reg_rdata while reg_ack", unknown_reg_rdata, reg_rdata_samples);
+    report_control("reg_rdata", unknown_reg_rdata, reg_rdata_samples, first_reg_rdata);
 
-    failed = unknown_pix_ready != 0 || unknown_res_valid != 0 || unknown_res_last != 0 || unknown_reg_ack != 0;
+    failed = unknown_pix_ready != 0 || unknown_res_valid != 0 || unknown_res_last != 0 || unknown_reg_ack != 0
+             || unknown_reg_rdata != 0 || reg_rdata_samples == 0;
     $display("reset_xcheck bench %s", failed ? "FAIL" : "PASS");
     $finish;
   end
