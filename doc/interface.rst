@@ -175,7 +175,7 @@ A counted vote adds 2 to its bin where both dots of the pair carry the strong fl
 register                                                    revision B
 ==========================================================  =====================================================================================================================================================================================
 ``PEAK_COUNT1`` to ``PEAK_COUNT3``                          the weighted count of the peak bin
-``PEAK_BIN1`` to ``PEAK_BIN3``, ``VECTOR_A``, ``VECTOR_B``  the first bin with the highest weighted count, and means weighted by those counts. They can differ from revision A where a pass counts both strong-pair votes and other votes
+``PEAK_BIN1`` to ``PEAK_BIN3``, ``VECTOR_A``, ``VECTOR_B``  the peak bin, picked from the weighted counts by the rules of revision A, and means weighted by those counts. They can differ from revision A where a pass counts both strong-pair votes and other votes
 ``STRONG_VOTES``                                            the number of strong-pair votes, not their weight, as in revision A
 the record, ``LAST_HEADER`` and ``DECODE_CYCLES``           as in revision A for the same vectors. Where the vectors differ, the status, the code words and the decode time can differ too
 ==========================================================  =====================================================================================================================================================================================

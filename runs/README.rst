@@ -246,3 +246,33 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.093 (51.9%)
      - ``release-1.4.2.rst``
+   * - repeat-1.4.2
+     - eaa9648
+     - ``make final views`` and both revision B variants, to revision B's final netlists, at 8 threads (no sign-off run): the same global route and clock stage as ``release-1.4.2``, and the netlists on which the new revision B checks were first run
+     - +0.039 (global route, flow estimate)
+     - 0.0
+     - +0.079 (global route)
+     - 0 at global route
+     - 
+     - 
+     - ``release-1.5.rst``
+   * - gr-1.5
+     - c51ba5d
+     - synthesis to global route at 4 threads, RTL of release 1.5
+     - +0.044 (after repair, flow estimate)
+     - 0.0
+     - +0.073
+     - 0 at global route (247 nets on the detour list)
+     - 
+     - 
+     - ``release-1.5.rst``
+   * - release-1.5
+     - afbc5f2
+     - ``make signoff`` from a fresh clone: GDS, views, three whole sign-off runs with ``--record`` (all SIGNOFF PASS, 67.87 mW), project checks
+     - +0.348 (sign-off, slow)
+     - 0.0
+     - +0.093 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.117 (52.6%)
+     - ``release-1.5.rst``
