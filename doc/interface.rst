@@ -123,8 +123,8 @@ address  name               type  fields                                        
 0x05     ``STATUS``         RO    [0] decoding, [1] a list waits for the decoder, [2] list overflow (revision B), [3] frame open                                                                                                                                                                                                                                                                                                                             0
 0x06     ``LIST``           RO    [9:0] dot count, [16] list-full flag and [24] list number of the last list handed to the decoder                                                                                                                                                                                                                                                                                                                           0
 0x07     ``FRAMES``         RO    [15:0] records sent, modulo 65,536                                                                                                                                                                                                                                                                                                                                                                                         0
-0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 peak bin of pass 1                                                                                                                                                                                                                                                                                                                                                                         0
-0x09     ``PEAK_COUNT1``    RO    [15:0] bank 0 and [31:16] bank 1 peak count of pass 1                                                                                                                                                                                                                                                                                                                                                                      0
+0x08     ``PEAK_BIN1``      RO    [9:0] bank 0 and [25:16] bank 1 bin on which the peak search of pass 1 ends                                                                                                                                                                                                                                                                                                                                                0
+0x09     ``PEAK_COUNT1``    RO    [15:0] bank 0 and [31:16] bank 1 count of the ``PEAK_BIN1`` bin                                                                                                                                                                                                                                                                                                                                                            0
 0x0a     ``PEAK_BIN2``      RO    as ``PEAK_BIN1``, pass 2                                                                                                                                                                                                                                                                                                                                                                                                   0
 0x0b     ``PEAK_COUNT2``    RO    as ``PEAK_COUNT1``, pass 2                                                                                                                                                                                                                                                                                                                                                                                                 0
 0x0c     ``PEAK_BIN3``      RO    as ``PEAK_BIN1``, pass 3                                                                                                                                                                                                                                                                                                                                                                                                   0
@@ -138,7 +138,7 @@ address  name               type  fields                                        
 
 Addresses 0x13 to 0x1f are unused.
 
-The peak, vector and strong-vote registers are cleared when a decode starts. Each pass writes its peak registers when its peak search ends, and its vectors and strong votes when its means are done. A decode that ends early leaves the registers of later passes at 0. ``LIST`` changes when a list is handed over. ``LAST_HEADER``, ``FRAMES`` and ``DECODE_CYCLES`` change when a record's last word is accepted.
+The peak, vector and strong-vote registers are cleared when a decode starts. Pass 1 writes its peak registers once, when its whole peak search has ended, with the part bins and basis candidates after the scan (specification, section Peak and vector), so they read 0 until then. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 write their peak registers when their scans end. Each pass writes its vectors and strong votes when its means are done. A decode that ends early leaves the registers of later passes at 0. ``LIST`` changes when a list is handed over. ``LAST_HEADER``, ``FRAMES`` and ``DECODE_CYCLES`` change when a record's last word is accepted.
 
 Bit 2 of ``STATUS`` reads 0 in revision A.
 

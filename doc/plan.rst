@@ -103,7 +103,14 @@ Peak and vector
 
 After the votes, each bank is read in bin order and its peak is the first bin with the highest count. A peak count of 0 in either bank ends the decode with status ``no lattice``.
 
-A range that admits twice the pitch gives the vector and its double about the same count in pass 1, because a dot's first two qualified pairs along a column are as often one pitch long as two. So in pass 1, with both peak counts above 0, each bank's peak ``(px, py)`` with count ``c`` gives way to the bin ``(px // k, (py - 16) // k + 16)`` (floor division) of the largest ``k`` from 2 to 7 whose count ``c_k`` meets ``2 * c_k >= c``. That bin holds the votes of the displacement divided by ``k``, which a code's lattice only fills where the peak is a multiple of its vector. ``PEAK_BIN1``, ``PEAK_COUNT1`` and the vector of pass 1 then follow the new peak. Passes 2 and 3 read no such bins, because their windows reach 4 pixels from the last vector and a multiple lies at least one pitch away.
+In pass 1 the scanned peak need not be a vector of the code. A range that admits twice the pitch gives the vector and its double about the same count, because a dot's first two qualified pairs along a column are as often one pitch long as two. A range that admits the diagonals gives them as many votes as the vectors, and the reset ``VOTE_RANGE`` (6 to 18 px) admits the diagonals of codes up to about 9 px pitch. In an upright code the diagonals ``(p, p)`` and ``(p, -p)`` vote in bank 0. In a code turned by a few degrees, ``b - a`` or ``a + b`` falls in bank 1, or ``a - b`` or ``a + b`` in bank 0.
+
+So in pass 1, with both peak counts above 0, the search goes on through candidate bins. A candidate's box is its bin and those of its eight neighbours that lie inside the 32 by 32 bins. The box is taken where twice the sum of its counts is at least the peak count that it is tested against, and the peak then moves to the highest bin of the box (the first in bin order on a tie), with that bin's count. The whole box is tested because quantization splits a vector's votes over two bins. The search has two steps:
+
+#. Part bins. Each bank's scanned peak ``(px, py)`` with count ``c`` is tested against the bins ``(px // k, (py - 16) // k + 16)`` (floor division) for ``k`` from 2 to 7, each box against ``c``. Of the boxes that are taken, that of the largest ``k`` moves the peak. Such a bin holds the votes of the displacement divided by ``k``, which a code's lattice only fills where the peak is a multiple of its vector.
+#. Basis candidates. A bin ``(x, y)`` is the displacement ``(x, y - 16)`` in pixels in bank 0 and ``(y - 16, x)`` in bank 1. With ``P`` the bank's peak after step 1 and ``Q`` the other bank's, each bank tries ``P - Q``, ``P + Q``, ``(P + Q) >> 1`` and ``(P - Q) >> 1``, by component and in that order. A candidate is brought into the bank's half as in step 3 of the vote pass (negated where ``dx < 0`` in bank 0 and where ``dy < 0`` in bank 1, with primary ``dp`` and secondary ``ds``), and counts only where ``1 <= dp <= 31``, ``-16 <= ds <= 15`` and ``|ds| <= dp``. Its ``|dx| + |dy|`` must also be less than that of ``P`` and of every candidate that the bank has already taken, and its box is tested against the bank's peak count after step 1. Both banks start from the peaks of step 1. The halves give the vectors from a pair of diagonal peaks, ``a - b`` and ``a + b``.
+
+``PEAK_BIN1`` and ``PEAK_COUNT1`` are written once, when the whole search of pass 1 (scan, part bins and basis candidates) has ended, and the vector of pass 1 is taken around the final peak. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 test no candidates, because their windows reach 4 pixels from the last vector and a multiple, sum or difference of the vectors lies at least one pitch away. They write their peak registers when their scans end.
 
 The vector of the bank is the count-weighted mean of the values of the peak bin and its eight neighbours (those inside the 32 by 32 bins), in 1/64 pixel:
 
@@ -118,7 +125,7 @@ Each mean is ``floor((2 * num + den) / (2 * den))``, with ``num`` the sum of cou
 
 The window origin of a bank for the next pass is its vector rounded to quarter pixels, less 16: ``op = ((vp + 8) >> 4) - 16`` and ``os = ((vs + 8) >> 4) - 16``, with ``vp`` and ``vs`` the vector's primary and secondary components. Passes 2 and 3 so count every quarter-pixel displacement within 4 pixels of the last vector in a bin of its own. The nine bins hold only the votes within a quarter pixel of the peak bin on each side, so where the displacements spread wider, as they do for wide dots, the mean is cut off on one side and drawn towards the peak bin. The error grows with a site's distance from dot 0. The bins of pass 1 are a pixel wide, and a bin's value lies up to 3/8 pixel from the displacements that it holds, so with one pass site 15 of an upright 16 by 16 code at 10 px pitch lands about half a site short, and the code is not read.
 
-With three passes, a 16 by 16 code of 6 to 16 px pitch is read where its dots have a spread (Gaussian sigma) of 0.4 to 0.8 px, and smaller codes take wider dots. Beyond that most decodes that fail end with status ``orientation`` or ``size``, but a record can also carry status ``decoded`` with wrong bits. The reference model gives these rates (``python3 tests/spread_trials.py``) on frames drawn like the testbench's code cases (dots 150 to 170 deep on a background of 200, pixel noise of sigma 3, contrast threshold 14), in random orientations and with a vote range that admits the row and column neighbours alone. The R-1 code has the vectors of design review row R-1, (6.11, -0.11) and (0.11, 6.11) px, and the random codes a pitch of 6 to 16 px, turned by up to 15 degrees.
+With three passes and a vote range that admits the row and column neighbours alone, a 16 by 16 code of 6 to 16 px pitch is read where its dots have a spread (Gaussian sigma) of 0.4 to 0.8 px, and smaller codes take wider dots. Beyond that most decodes that fail end with status ``orientation`` or ``size``, but a record can also carry status ``decoded`` with wrong bits. The reference model gives these rates (``python3 tests/spread_trials.py``) on frames drawn like the testbench's code cases (dots 150 to 170 deep on a background of 200, pixel noise of sigma 3, contrast threshold 14), in random orientations. The R-1 code has the vectors of design review row R-1, (6.11, -0.11) and (0.11, 6.11) px, and the random codes a pitch of 6 to 16 px, turned by up to 15 degrees.
 
 =========  ======  =========  ==========  ===============  ==============
 code       ``N``   passes     spread, px  decoded          wrong bits
@@ -135,6 +142,20 @@ random     16      3          0.9 to 1.0  342 of 400       1
 random     16      3          1.2 to 1.5  220 of 400       0
 random     8       3          1.2 to 1.5  345 of 400       0
 =========  ======  =========  ==========  ===============  ==============
+
+With the pass-1 candidates, a range that also admits multiples or diagonals of the vectors, as the reset ``VOTE_RANGE`` does for codes of 6 to 9 px, still reads 16 by 16 codes with a spread of 0.6 to 0.8 px. The reference model gives these rates (``python3 tests/peak_trials.py``) on frames drawn in the same way, with three passes and a spread of 0.8 px where none is given, for the scanned peak alone, the part bins alone and both steps. The turned codes are turned by up to 10 degrees either way. No decode carries wrong bits, and the codes that both steps miss end with status ``size`` or ``orientation``.
+
+=======================================  ======================  =====  ============  =========  ==========
+code                                     ``VOTE_RANGE``, 1/4 px  codes  scanned peak  part bins  both steps
+=======================================  ======================  =====  ============  =========  ==========
+upright, 10 px, half the sites dark      30 to 90                300    205           296        300
+upright, 10 px, half the sites dark      30 to 84                300    205           296        300
+upright, 7 px, half the sites dark       24 to 72 (reset)        300    197           293        299
+upright, 7 px, 30 to 45% of sites dark   24 to 72 (reset)        300    138           266        296
+turned, 6 to 7 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    162           252        398
+turned, 7 to 8 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    148           235        399
+turned, 8 to 9 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    173           208        400
+=======================================  ======================  =====  ============  =========  ==========
 
 Lattice inverse
 ~~~~~~~~~~~~~~~
@@ -188,13 +209,14 @@ drain of the detector and FIFO              about 40               about 50
 clear of both banks, each pass              512                    512
 votes, each pass                            515 (one dot a cycle)  1,030 (two cycles a dot)
 peak scan, neighbours and means, each pass  about 600              about 600
+part bins and basis candidates, pass 1      about 132              about 132
 inverse, beside the site-map clear          512                    512
 transform and site map                      about 520              about 520
 sampling, orientation and result            about 320              about 320
-three passes in all                         about 6,350            about 7,900
+three passes in all                         about 6,470            about 7,960
 ==========================================  =====================  ========================
 
-A dot takes a second vote cycle only where a bank has more than one qualified pair, which a clean code at its set range never gives. The worst case stays under the 8,000 cycles of the requirements.
+A candidate of pass 1 takes six read cycles (three rows of two words), so the 12 part bins take 72 cycles and the 8 basis candidates 48, and the reads drain for about 6 cycles after each group. A dot takes a second vote cycle only where a bank has more than one qualified pair, which a clean code at its set range never gives. The worst case is the sum of the rows, 50 + 3 x (512 + 1,030 + 600) + 132 + 512 + 520 + 320 = 7,960 cycles, which stays under the 8,000 cycles of the requirements by 40.
 
 Pipeline
 --------
@@ -209,7 +231,7 @@ unit                 structure
 ``dcr_dotlist``      compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
 ``dcr_vote``         ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, range and bin, one for the per-bank select, registered beside each bank
 ``dcr_hist_bank``    two banks, read-modify-write in four stages: read issue, bank data register at the SRAM pins, compare, bypass and increment in one cycle, and the write from the result register
-``dcr_peak``         scan of both banks, the neighbour reads, the weighted means
+``dcr_peak``         scan of both banks, the pass-1 candidate boxes, the neighbour reads, the weighted means
 ``dcr_lattice``      inverse and transform, with ``dcr_mult`` multipliers of two pipeline stages
 ``dcr_sampler``      bounding box, site reads, orientation and code words
 ``dcr_result``       output registers with a two-entry skid buffer
@@ -288,7 +310,7 @@ step queue, one gate an entry                   ``u_vote.g_queue[0:3].u_entry_ga
 next step                                       ``u_vote.u_step_gate``                            27         ``pop``
 lane predecessor                                ``u_vote.g_lane[*].u_lane.u_pred_gate``           24 x 28    ``shift`` or ``flush``
 lane result                                     ``u_vote.g_lane[*].u_lane.u_result_gate``         24 x 13    ``load``
-peak bin and count, one gate a bank             ``u_peak.u_peak0_gate``, ``u_peak.u_peak1_gate``  2 x 26     ``peak_start``, or ``scanning`` and ``take0`` (``take1``)
+peak bin and count, one gate a bank             ``u_peak.u_peak0_gate``, ``u_peak.u_peak1_gate``  2 x 26     ``peak_start``, ``scanning`` and ``take0`` (``take1``), or ``box_take0`` (``box_take1``)
 neighbour sums                                  ``u_peak.u_sums_gate``                            38         ``sums_clear`` or ``term_valid``
 divider                                         ``u_peak.u_divider.u_step_gate``                  47         ``start`` or ``running``
 lattice vector components                       ``u_peak.g_vector[0:3].u_vector_gate``            4 x 27     ``dec_start`` or ``component[k]``

@@ -224,17 +224,88 @@ def find_peak(bank):
     return best_bin, best
 
 
-# In pass 1, a peak at a multiple of the code's vector gives way to the bin
-# of its k-th part, for the largest k whose count is at least half the peak's.
+# In pass 1 a bank's peak is tested against candidate bins. A candidate's box is the bin and its eight
+# neighbours inside the bank; it is taken where twice the sum of its counts reaches the scanned peak's
+# count, and the peak then moves to the box's highest bin, the first in bin order on a tie.
+def candidate_box(bank, candidate):
+    cx = candidate & 31
+    cy = candidate >> 5
+    best_bin = None
+    best = -1
+    total = 0
+    for y in range(cy - 1, cy + 2):
+        for x in range(cx - 1, cx + 2):
+            if 0 <= x <= 31 and 0 <= y <= 31:
+                count = bank[y * 32 + x]
+                total += count
+                if count > best:
+                    best = count
+                    best_bin = y * 32 + x
+    return best_bin, best, total
+
+
+# A peak at a multiple of the code's vector gives way to the box of its k-th part, for the largest k
+# whose box is taken.
 def submultiple_peak(bank, peak_bin, count):
     px = peak_bin & 31
     py = peak_bin >> 5
-    best = peak_bin
+    best = (peak_bin, count)
     for k in SUBMULTIPLES:
         part = (((py - 16) // k) + 16) * 32 + px // k
-        if 2 * bank[part] >= count:
-            best = part
-    return best, bank[best]
+        box_bin, box_count, total = candidate_box(bank, part)
+        if 2 * total >= count:
+            best = (box_bin, box_count)
+    return best
+
+
+# displacement (dx, dy) in pixels of a pass-1 bin, and the bin of a displacement in a bank
+def bin_vector(number, peak_bin):
+    primary = peak_bin & 31
+    secondary = (peak_bin >> 5) - 16
+    return (primary, secondary) if number == 0 else (secondary, primary)
+
+
+def vector_bin(number, vector):
+    dx, dy = vector
+    if number == 0:
+        if dx < 0:
+            dx, dy = -dx, -dy
+        primary, secondary = dx, dy
+    else:
+        if dy < 0:
+            dx, dy = -dx, -dy
+        primary, secondary = dy, dx
+    if not (1 <= primary <= 31 and -16 <= secondary <= 15 and abs(secondary) <= primary):
+        return None
+    return (secondary + 16) * 32 + primary
+
+
+# Then each bank's peak P, with the other bank's peak Q, gives way to the shortest of P - Q, P + Q,
+# (P + Q) / 2 and (P - Q) / 2 (floor halves) that lies in the bank, is shorter than P by |dx| + |dy|
+# and whose box is taken, so that a peak on a sum or difference of the code's vectors, or a pair of
+# such peaks, yields the vectors themselves. Both banks start from the peaks of the part bins.
+BASIS_CANDIDATES = 4
+
+
+def basis_peaks(banks, peaks):
+    vectors = [bin_vector(0, peaks[0][0]), bin_vector(1, peaks[1][0])]
+    result = list(peaks)
+    for number in (0, 1):
+        p = vectors[number]
+        q = vectors[1 - number]
+        shortest = abs(p[0]) + abs(p[1])
+        candidates = [(p[0] - q[0], p[1] - q[1]), (p[0] + q[0], p[1] + q[1]),
+                      ((p[0] + q[0]) >> 1, (p[1] + q[1]) >> 1), ((p[0] - q[0]) >> 1, (p[1] - q[1]) >> 1)]
+        for vector in candidates[:BASIS_CANDIDATES]:
+            candidate = vector_bin(number, vector)
+            length = abs(vector[0]) + abs(vector[1])
+            if candidate is None or length >= shortest:
+                continue
+            box_bin, box_count, total = candidate_box(banks[number], candidate)
+            if 2 * total >= peaks[number][1]:
+                result[number] = (box_bin, box_count)
+                shortest = length
+    return result
 
 
 def weighted_mean(num, den):
@@ -464,6 +535,7 @@ def decode(dots, settings=None, revision="A", sequence=0, list_number=0):
         peaks = [find_peak(banks[0]), find_peak(banks[1])]
         if number == 1 and peaks[0][1] and peaks[1][1]:
             peaks = [submultiple_peak(banks[k], *peaks[k]) for k in (0, 1)]
+            peaks = basis_peaks(banks, peaks)
         record = {"number": number, "banks": banks, "peaks": peaks, "events": events,
                   "strong_votes": strong_votes, "second_cycles": second_cycles,
                   "origins": origins}

@@ -42,6 +42,8 @@ module dcr_peak (
     FOUND,
     PART,
     PART_WAIT,
+    BASIS,
+    BASIS_WAIT,
     NEIGHBOUR,
     NEIGHBOUR_WAIT,
     DIVIDE_P,
@@ -60,28 +62,39 @@ module dcr_peak (
   logic       divide_wait;
 
   // address the neighbour words
-  // Each of the three rows needs the words of the columns left and right of the peak, both clamped to
-  // 0..31. Rows outside the bank and a second word equal to the first are not read.
-  logic [9:0]        centre;
+  // Each of the three rows needs the words of the columns left and right of the centre, both clamped to
+  // 0..31. Rows outside the bank and a second word equal to the first are not read. The centre is the
+  // peak for the means and a candidate bin in the pass-1 box reads.
+  // The weights and means take the peak's own coordinates, so that the candidate arithmetic reaches
+  // only the read address and the step registers.
+  logic       boxing;
+  logic [9:0] candidate;
+
+  logic [9:0]        peak_centre;
   logic [4:0]        centre_x;
   logic [4:0]        centre_y;
+  logic [9:0]        read_centre;
+  logic [4:0]        read_x;
   logic signed [6:0] row;
   logic [4:0]        left;
   logic [4:0]        right;
   logic [3:0]        column_word;
   logic              neighbour_use;
 
-  assign centre = bank ? peak_bin1 : peak_bin0;
-  assign centre_x = centre[4:0];
-  assign centre_y = centre[9:5];
-  assign row = $signed({2'b00, centre_y}) + $signed({5'd0, neighbour_step[2:1]}) - 7'sd1;
-  assign left = (centre_x == 5'd0) ? 5'd0 : centre_x - 5'd1;
-  assign right = (centre_x == 5'd31) ? 5'd31 : centre_x + 5'd1;
+  assign boxing = (state == PART) | (state == BASIS);
+  assign peak_centre = bank ? peak_bin1 : peak_bin0;
+  assign centre_x = peak_centre[4:0];
+  assign centre_y = peak_centre[9:5];
+  assign read_centre = boxing ? candidate : peak_centre;
+  assign read_x = read_centre[4:0];
+  assign row = $signed({2'b00, read_centre[9:5]}) + $signed({5'd0, neighbour_step[2:1]}) - 7'sd1;
+  assign left = (read_x == 5'd0) ? 5'd0 : read_x - 5'd1;
+  assign right = (read_x == 5'd31) ? 5'd31 : read_x + 5'd1;
   assign column_word = neighbour_step[0] ? right[4:1] : left[4:1];
   assign neighbour_use = (row >= 7'sd0) & (row <= 7'sd31) & ~(neighbour_step[0] & (left[4:1] == right[4:1]));
 
   // address the part bins
-  // In pass 1 a bank's peak gives way to the bin of its k-th part, for k from 2 to 7, so that a vote
+  // In pass 1 a bank's peak gives way to the box of its k-th part, for k from 2 to 7, so that a vote
   // range that admits multiples of the code's vectors still finds the vectors themselves.
   logic       part_bank;
   logic [2:0] part_k;
@@ -124,20 +137,71 @@ module dcr_peak (
     endcase
   end
 
+  // address the basis candidates
+  // Then each bank's peak P, with the other bank's peak Q, tries P - Q, P + Q and their floor halves, so
+  // that a peak on a sum or difference of the code's vectors gives way to the vectors themselves.
+  // Displacements are (dx, dy) in pixels, bank 0 holding (x, y - 16) and bank 1 (y - 16, x).
+  logic [2:0]        basis_index;
+  logic              basis_bank;
+  logic signed [6:0] own_dx;
+  logic signed [6:0] own_dy;
+  logic signed [6:0] other_dx;
+  logic signed [6:0] other_dy;
+  logic signed [6:0] sum_dx;
+  logic signed [6:0] sum_dy;
+  logic signed [6:0] difference_dx;
+  logic signed [6:0] difference_dy;
+  logic signed [6:0] try_dx;
+  logic signed [6:0] try_dy;
+  logic signed [6:0] try_primary;
+  logic signed [6:0] try_secondary;
+  logic signed [6:0] primary;
+  logic signed [6:0] secondary;
+  logic [6:0]        try_length;
+  logic              try_fits;
+
+  assign basis_bank = basis_index[2];
+  assign own_dx = basis_bank ? 7'(scan_bin1[9:5]) - 7'sd16 : 7'(scan_bin0[4:0]);
+  assign own_dy = basis_bank ? 7'(scan_bin1[4:0]) : 7'(scan_bin0[9:5]) - 7'sd16;
+  assign other_dx = basis_bank ? 7'(scan_bin0[4:0]) : 7'(scan_bin1[9:5]) - 7'sd16;
+  assign other_dy = basis_bank ? 7'(scan_bin0[9:5]) - 7'sd16 : 7'(scan_bin1[4:0]);
+  assign sum_dx = own_dx + other_dx;
+  assign sum_dy = own_dy + other_dy;
+  assign difference_dx = own_dx - other_dx;
+  assign difference_dy = own_dy - other_dy;
+
+  always_comb begin
+    case (basis_index[1:0])
+      2'd0: {try_dx, try_dy} = {difference_dx, difference_dy};
+      2'd1: {try_dx, try_dy} = {sum_dx, sum_dy};
+      2'd2: {try_dx, try_dy} = {sum_dx >>> 1, sum_dy >>> 1};
+      default: {try_dx, try_dy} = {difference_dx >>> 1, difference_dy >>> 1};
+    endcase
+  end
+
+  // turn the candidate into the bank's half
+  assign try_primary = basis_bank ? try_dy : try_dx;
+  assign try_secondary = basis_bank ? try_dx : try_dy;
+  assign primary = try_primary[6] ? -try_primary : try_primary;
+  assign secondary = try_primary[6] ? -try_secondary : try_secondary;
+  assign try_length = 7'(primary) + (secondary[6] ? 7'(-secondary) : 7'(secondary));
+  assign try_fits = (primary >= 7'sd1) & (primary <= 7'sd31) & (secondary >= -7'sd16) & (secondary <= 7'sd15)
+                  & (secondary <= primary) & (-secondary <= primary);
+
+  assign candidate = (state == BASIS) ? {5'(secondary + 7'sd16), primary[4:0]} : {part_y, part_x};
+
   // read both banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= (state == SCAN) | (state == PART) | ((state == NEIGHBOUR) & neighbour_use);
+      rd_en <= (state == SCAN) | ((boxing | (state == NEIGHBOUR)) & neighbour_use);
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == SCAN) begin
       rd_addr <= scan_addr;
-    end else if (state == PART) begin
-      rd_addr <= {part_y, part_x[4:1]};
     end else begin
       rd_addr <= {row[4:0], column_word};
     end
@@ -160,36 +224,52 @@ module dcr_peak (
     data_addr[1] <= data_addr[0];
   end
 
-  // follow each part read
-  logic [2:0] part_read;
-  logic [2:0] part_arrive [2];
+  // follow each box step to its arrival
+  // A step carries its candidate along, so that the boxes of consecutive candidates stream through the
+  // reads without a gap. A step without a read still marks the first and last of its box.
+  typedef struct packed {
+    logic       active;
+    logic       first;
+    logic       last;
+    logic       fits;
+    logic       basis;
+    logic       bank;
+    logic [6:0] length;
+    logic [4:0] centre_x;
+  } step_t;
+
+  step_t step_issue;
+  step_t step_track [3];
+
+  assign step_issue.active = boxing;
+  assign step_issue.first = neighbour_step == 3'd0;
+  assign step_issue.last = neighbour_step == 3'd5;
+  assign step_issue.fits = (state == PART) | try_fits;
+  assign step_issue.basis = state == BASIS;
+  assign step_issue.bank = (state == BASIS) ? basis_bank : (state == PART) ? part_bank : bank;
+  assign step_issue.length = try_length;
+  assign step_issue.centre_x = read_x;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_read <= 3'd0;
-      part_arrive[0] <= 3'd0;
-      part_arrive[1] <= 3'd0;
+      step_track[0] <= '0;
+      step_track[1] <= '0;
+      step_track[2] <= '0;
     end else begin
-      part_read <= (state == PART) ? {1'b1, part_bank, part_x[0]} : 3'd0;
-      part_arrive[0] <= part_read;
-      part_arrive[1] <= part_arrive[0];
+      step_track[0] <= step_issue;
+      step_track[1] <= step_track[0];
+      step_track[2] <= step_track[1];
     end
   end
 
-  // take a part bin with at least half the scanned peak's count
+  // snapshot the peaks that the candidates start from
+  logic        box_busy;
+  logic        part_over;
   logic [15:0] scan_count0;
   logic [15:0] scan_count1;
-  logic [15:0] part_count;
-  logic        part_take0;
-  logic        part_take1;
-
-  assign part_count = part_arrive[1][1] ? (part_arrive[1][0] ? rd_data1[31:16] : rd_data1[15:0])
-                                        : (part_arrive[1][0] ? rd_data0[31:16] : rd_data0[15:0]);
-  assign part_take0 = part_arrive[1][2] & ~part_arrive[1][1] & ({part_count, 1'b0} >= {1'b0, scan_count0});
-  assign part_take1 = part_arrive[1][2] & part_arrive[1][1] & ({part_count, 1'b0} >= {1'b0, scan_count1});
 
   always_ff @(posedge clk) begin
-    if (state == FOUND) begin
+    if ((state == FOUND) | part_over) begin
       scan_bin0 <= peak_bin0;
       scan_bin1 <= peak_bin1;
       scan_count0 <= peak_count0;
@@ -212,6 +292,120 @@ module dcr_peak (
   assign take0 = odd0 ? (rd_data0[31:16] > peak_count0) : (rd_data0[15:0] > peak_count0);
   assign take1 = odd1 ? (rd_data1[31:16] > peak_count1) : (rd_data1[15:0] > peak_count1);
 
+  // weigh the neighbour words
+  // A bank never holds more than 2,048 counts in a pass (512 dots, two votes a bank, at most 2 a vote),
+  // so every count and the sums over nine bins fit 12 bits.
+  logic              arrive_bank;
+  logic [4:0]        arrive_x;
+  logic [31:0]       word;
+  logic signed [5:0] offset_lo;
+  logic signed [5:0] offset_hi;
+  logic              member_lo;
+  logic              member_hi;
+  logic [11:0]       count_lo;
+  logic [11:0]       count_hi;
+
+  assign arrive_bank = step_track[2].active ? step_track[2].bank : bank;
+  assign arrive_x = step_track[2].active ? step_track[2].centre_x : centre_x;
+  assign word = arrive_bank ? rd_data1 : rd_data0;
+  assign offset_lo = $signed({1'b0, data_addr[1][3:0], 1'b0}) - $signed({1'b0, arrive_x});
+  assign offset_hi = $signed({1'b0, data_addr[1][3:0], 1'b1}) - $signed({1'b0, arrive_x});
+  assign member_lo = data_valid[1] & (offset_lo >= -6'sd1) & (offset_lo <= 6'sd1);
+  assign member_hi = data_valid[1] & (offset_hi >= -6'sd1) & (offset_hi <= 6'sd1);
+  assign count_lo = member_lo ? word[11:0] : 12'd0;
+  assign count_hi = member_hi ? word[27:16] : 12'd0;
+
+  logic               term_valid;
+  logic [12:0]        term_sum;
+  logic signed [13:0] term_across;
+  logic               term_up;
+  logic               term_down;
+  step_t              term_step;
+  logic [11:0]        term_best;
+  logic [9:0]         term_best_bin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_step <= '0;
+    end else begin
+      term_valid <= data_valid[1] & ((state == NEIGHBOUR) | (state == NEIGHBOUR_WAIT));
+      term_step <= step_track[2];
+    end
+  end
+
+  // weight each half by its column offset of -1, 0 or +1
+  always_ff @(posedge clk) begin
+    term_sum <= {1'b0, count_lo} + {1'b0, count_hi};
+    term_across <= (offset_lo[5] ? -$signed({2'b00, count_lo}) : (offset_lo == 6'sd1) ? $signed({2'b00, count_lo}) : 14'sd0)
+                 + (offset_hi[5] ? -$signed({2'b00, count_hi}) : (offset_hi == 6'sd1) ? $signed({2'b00, count_hi}) : 14'sd0);
+    term_up <= data_addr[1][8:4] < centre_y;
+    term_down <= data_addr[1][8:4] > centre_y;
+    term_best <= (count_hi > count_lo) ? count_hi : count_lo;
+    term_best_bin <= {data_addr[1], count_hi > count_lo};
+  end
+
+  // sum each candidate's box and find its highest bin, the first on a tie
+  logic [11:0] box_sum;
+  logic [11:0] box_best;
+  logic [9:0]  box_bin;
+  logic        box_done;
+  step_t       box_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_done <= 1'b0;
+    end else begin
+      box_done <= term_step.active & term_step.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_step.active) begin
+      box_step <= term_step;
+      if (term_step.first) begin
+        box_sum <= term_sum[11:0];
+        box_best <= term_best;
+        box_bin <= term_best_bin;
+      end else begin
+        box_sum <= box_sum + term_sum[11:0];
+        if (term_best > box_best) begin
+          box_best <= term_best;
+          box_bin <= term_best_bin;
+        end
+      end
+    end
+  end
+
+  // take a box with at least half the starting peak's count
+  // A basis candidate must also be shorter than the peak and than any candidate already taken.
+  logic [6:0] shortest0;
+  logic [6:0] shortest1;
+  logic       box_half0;
+  logic       box_half1;
+  logic       box_take0;
+  logic       box_take1;
+
+  assign box_half0 = {4'd0, box_sum, 1'b0} >= {1'b0, scan_count0};
+  assign box_half1 = {4'd0, box_sum, 1'b0} >= {1'b0, scan_count1};
+  assign box_take0 = box_done & box_step.fits & ~box_step.bank & box_half0
+                   & (~box_step.basis | (box_step.length < shortest0));
+  assign box_take1 = box_done & box_step.fits & box_step.bank & box_half1
+                   & (~box_step.basis | (box_step.length < shortest1));
+  assign box_busy = step_track[0].active | step_track[1].active | step_track[2].active | term_step.active | box_done;
+  assign part_over = (state == PART_WAIT) & ~box_busy;
+
+  always_ff @(posedge clk) begin
+    if (part_over) begin
+      shortest0 <= 7'(peak_bin0[4:0]) + (peak_bin0[9] ? 7'(peak_bin0[8:5]) : 7'(5'd16 - peak_bin0[9:5]));
+      shortest1 <= 7'(peak_bin1[4:0]) + (peak_bin1[9] ? 7'(peak_bin1[8:5]) : 7'(5'd16 - peak_bin1[9:5]));
+    end else if (box_take0) begin
+      shortest0 <= box_step.length;
+    end else if (box_take1) begin
+      shortest1 <= box_step.length;
+    end
+  end
+
   // gate the peak registers
   // These and the vectors below load rarely, so clock gates replace their hold multiplexers.
   logic peak0_clk;
@@ -219,14 +413,14 @@ module dcr_peak (
 
   dcr_clock_gate u_peak0_gate (
     .clk         (clk),
-    .enable      (peak_start | (scanning & take0) | part_take0),
+    .enable      (peak_start | (scanning & take0) | box_take0),
     .test_enable (scan_en),
     .gated_clk   (peak0_clk)
   );
 
   dcr_clock_gate u_peak1_gate (
     .clk         (clk),
-    .enable      (peak_start | (scanning & take1) | part_take1),
+    .enable      (peak_start | (scanning & take1) | box_take1),
     .test_enable (scan_en),
     .gated_clk   (peak1_clk)
   );
@@ -238,9 +432,9 @@ module dcr_peak (
     end else if (peak_start) begin
       peak_bin0 <= 10'd0;
       peak_count0 <= 16'd0;
-    end else if (part_take0) begin
-      peak_bin0 <= {data_addr[1], part_arrive[1][0]};
-      peak_count0 <= part_count;
+    end else if (box_take0) begin
+      peak_bin0 <= box_bin;
+      peak_count0 <= {4'd0, box_best};
     end else begin
       peak_bin0 <= {data_addr[1], odd0};
       peak_count0 <= odd0 ? rd_data0[31:16] : rd_data0[15:0];
@@ -254,55 +448,13 @@ module dcr_peak (
     end else if (peak_start) begin
       peak_bin1 <= 10'd0;
       peak_count1 <= 16'd0;
-    end else if (part_take1) begin
-      peak_bin1 <= {data_addr[1], part_arrive[1][0]};
-      peak_count1 <= part_count;
+    end else if (box_take1) begin
+      peak_bin1 <= box_bin;
+      peak_count1 <= {4'd0, box_best};
     end else begin
       peak_bin1 <= {data_addr[1], odd1};
       peak_count1 <= odd1 ? rd_data1[31:16] : rd_data1[15:0];
     end
-  end
-
-  // weigh the neighbour words
-  // A bank never holds more than 2,048 counts in a pass (512 dots, two votes a bank, at most 2 a vote),
-  // so every count and the sums over nine bins fit 12 bits.
-  logic [31:0]       word;
-  logic signed [5:0] offset_lo;
-  logic signed [5:0] offset_hi;
-  logic              member_lo;
-  logic              member_hi;
-  logic [11:0]       count_lo;
-  logic [11:0]       count_hi;
-
-  assign word = bank ? rd_data1 : rd_data0;
-  assign offset_lo = $signed({1'b0, data_addr[1][3:0], 1'b0}) - $signed({1'b0, centre_x});
-  assign offset_hi = $signed({1'b0, data_addr[1][3:0], 1'b1}) - $signed({1'b0, centre_x});
-  assign member_lo = (offset_lo >= -6'sd1) & (offset_lo <= 6'sd1);
-  assign member_hi = (offset_hi >= -6'sd1) & (offset_hi <= 6'sd1);
-  assign count_lo = member_lo ? word[11:0] : 12'd0;
-  assign count_hi = member_hi ? word[27:16] : 12'd0;
-
-  logic               term_valid;
-  logic [12:0]        term_sum;
-  logic signed [13:0] term_across;
-  logic               term_up;
-  logic               term_down;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= data_valid[1] & ((state == NEIGHBOUR) | (state == NEIGHBOUR_WAIT));
-    end
-  end
-
-  // weight each half by its column offset of -1, 0 or +1
-  always_ff @(posedge clk) begin
-    term_sum <= {1'b0, count_lo} + {1'b0, count_hi};
-    term_across <= (offset_lo[5] ? -$signed({2'b00, count_lo}) : (offset_lo == 6'sd1) ? $signed({2'b00, count_lo}) : 14'sd0)
-                 + (offset_hi[5] ? -$signed({2'b00, count_hi}) : (offset_hi == 6'sd1) ? $signed({2'b00, count_hi}) : 14'sd0);
-    term_up <= data_addr[1][8:4] < centre_y;
-    term_down <= data_addr[1][8:4] > centre_y;
   end
 
   // sum the bank in hand
@@ -403,6 +555,7 @@ module dcr_peak (
       neighbour_step <= 3'd0;
       part_bank <= 1'b0;
       part_k <= 3'd2;
+      basis_index <= 3'd0;
       divide_wait <= 1'b0;
       peak_valid <= 1'b0;
       peak_done <= 1'b0;
@@ -433,16 +586,19 @@ module dcr_peak (
         SCAN_WAIT: begin
           if (scanning && (data_addr[1] == 9'd511)) begin
             state <= FOUND;
-            peak_valid <= 1'b1;
+            peak_valid <= ~coarse;
           end
         end
 
+        // Pass 1 writes its peak registers once, after the candidates, or here when it fails.
         FOUND: begin
           neighbour_step <= 3'd0;
           part_bank <= 1'b0;
           part_k <= 3'd2;
+          basis_index <= 3'd0;
           if (peak_count0 == 16'd0 || peak_count1 == 16'd0) begin
             state <= IDLE;
+            peak_valid <= coarse;
             peak_done <= 1'b1;
             peak_fail <= 1'b1;
           end else if (coarse) begin
@@ -453,17 +609,36 @@ module dcr_peak (
         end
 
         PART: begin
-          part_k <= (part_k == 3'd7) ? 3'd2 : part_k + 3'd1;
-          if (part_k == 3'd7) begin
-            part_bank <= 1'b1;
-            if (part_bank) begin
-              state <= PART_WAIT;
+          neighbour_step <= (neighbour_step == 3'd5) ? 3'd0 : neighbour_step + 3'd1;
+          if (neighbour_step == 3'd5) begin
+            part_k <= (part_k == 3'd7) ? 3'd2 : part_k + 3'd1;
+            if (part_k == 3'd7) begin
+              part_bank <= 1'b1;
+              if (part_bank) begin
+                state <= PART_WAIT;
+              end
             end
           end
         end
 
         PART_WAIT: begin
-          if (part_read == 3'd0 && part_arrive[0] == 3'd0 && part_arrive[1] == 3'd0) begin
+          if (part_over) begin
+            state <= BASIS;
+          end
+        end
+
+        BASIS: begin
+          neighbour_step <= (neighbour_step == 3'd5) ? 3'd0 : neighbour_step + 3'd1;
+          if (neighbour_step == 3'd5) begin
+            basis_index <= basis_index + 3'd1;
+            if (basis_index == 3'd7) begin
+              state <= BASIS_WAIT;
+            end
+          end
+        end
+
+        BASIS_WAIT: begin
+          if (!box_busy) begin
             state <= NEIGHBOUR;
             peak_valid <= 1'b1;
           end

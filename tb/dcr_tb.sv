@@ -1003,6 +1003,120 @@ module dcr_tb;
              name, pixel_stalls - pixel_stalls_before, result_stalls - result_stalls_before);
   endtask
 
+  // peak registers through a decode
+  // A blank frame ahead of each polled frame leaves every pass register at 0, so that from the end of
+  // frame to the record a read may return only 0 or the value that the register holds after the record.
+  int peak_decodes = 0;
+  int peak_reads = 0;
+  int peak_nonzero = 0;
+  int peak_stale = 0;
+
+  function automatic string peak_name(input int index);
+    if (index % 2) return $sformatf("PEAK_COUNT%0d", index / 2 + 1);
+    return $sformatf("PEAK_BIN%0d", index / 2 + 1);
+  endfunction
+
+  task automatic poll_peak_case(input string name, input int rounds);
+    bit ok;
+    bit stopped;
+    bit record_ok;
+    int sequence_number;
+    int frames_before;
+    int pass;
+    int half;
+    int stale;
+    int nonzero;
+    int first;
+    bit seen [2];
+    logic [31:0] value;
+    logic [31:0] final_value [6];
+    logic [31:0] read_value [$];
+    int          read_index [$];
+    realtime     read_time [$];
+    string label;
+
+    load_case(name, ok);
+    if (!ok) return;
+    reset_both();
+    write_case_config();
+    sequence_number = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int frame = 0; frame < case_frames; frame++) begin
+        label = $sformatf("peak poll %s frame %0d round %0d", name, frame, round);
+
+        // clear the pass registers
+        send_blank(2, 5, stopped);
+        expect_blank_record({label, " blank frame"}, size_in_use(config_mem[3]), sequence_number, record_ok);
+        sequence_number++;
+
+        // read the registers of one pass back to back until both have shown a value, then the next pass
+        read_value.delete();
+        read_index.delete();
+        read_time.delete();
+        poll_stop = 1'b0;
+        frames_before = frames_ended;
+        fork
+          send_beats(frame_first[frame], frame_last[frame], stopped);
+          begin
+            expect_case_record(label, frame, sequence_number, record_ok);
+            poll_stop = 1'b1;
+          end
+          begin
+            // wait for the end of frame, and start a clk_reg cycle later with each decode
+            while (frames_ended == frames_before) tick_reg();
+            repeat ((round * case_frames + frame) % 12) tick_reg();
+            pass = 0;
+            half = 0;
+            seen = '{1'b0, 1'b0};
+            while (!poll_stop) begin
+              reg_read(5'(int'(ADDR_PEAK_BIN1) + 2 * pass + half), value);
+              read_value.push_back(value);
+              read_index.push_back(2 * pass + half);
+              read_time.push_back($realtime);
+              if (value !== 32'd0) seen[half] = 1'b1;
+              half = 1 - half;
+              if (seen[0] && seen[1] && pass < 2) begin
+                pass++;
+                half = 0;
+                seen = '{1'b0, 1'b0};
+              end
+            end
+          end
+        join
+        sequence_number++;
+
+        // judge every read by the values after the record
+        for (int i = 0; i < 6; i++) begin
+          reg_read(5'(int'(ADDR_PEAK_BIN1) + i), final_value[i]);
+          check_word({label, " ", peak_name(i)}, final_value[i], expect_mem[frame * EXPECT_WORDS + 11 + i]);
+        end
+        stale = 0;
+        nonzero = 0;
+        first = -1;
+        foreach (read_value[k]) begin
+          checks++;
+          if (read_value[k] === 32'd0) continue;
+          nonzero++;
+          if (read_value[k] !== final_value[read_index[k]]) begin
+            stale++;
+            if (first < 0) first = k;
+          end
+        end
+        peak_decodes++;
+        peak_reads += read_value.size();
+        peak_nonzero += nonzero;
+        peak_stale += stale;
+        if (stale > 0) begin
+          fail($sformatf("%s: %0d of %0d reads neither 0 nor the final value, first %s 0x%08h at %0.1f ns, final 0x%08h",
+                         label, stale, read_value.size(), peak_name(read_index[first]), read_value[first],
+                         read_time[first], final_value[read_index[first]]));
+        end else if (record_ok) begin
+          $display("%s: ok, %0d reads, %0d nonzero", label, read_value.size(), nonzero);
+        end
+      end
+    end
+  endtask
+
   // workload run
   task automatic test_workload();
     bit ok;
@@ -1017,28 +1131,34 @@ module dcr_tb;
     end
   endtask
 
-  // several code cases
+  // several code cases, then the peak registers polled through decodes
   task automatic test_codes();
-    string names [9];
+    string names [10];
     bit ok;
     names = '{"codes_n16", "codes_n10", "codes_n12", "codes_n4", "codes_n7", "quarter", "rowvote", "double10",
-              "double7"};
+              "double7", "turned"};
     res_percent = 80;
     gap_percent = 3;
     foreach (names[i]) begin
       run_case(names[i], 1'b1, i == 0, ok);
     end
+    poll_peak_case("double7", 6);
+    poll_peak_case("diagonal", 4);
+    poll_peak_case("difference", 4);
+    $display("peak poll: %0d decodes, %0d reads, %0d nonzero, %0d neither 0 nor the final value",
+             peak_decodes, peak_reads, peak_nonzero, peak_stale);
   endtask
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [9];
+    string names [12];
     bit ok;
-    names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "empty"};
+    names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "diagonal", "difference",
+              "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin
-      run_case(names[i], i == 0, i == 8, ok);
+      run_case(names[i], i == 0, names[i] == "empty", ok);
     end
   endtask
 

@@ -177,10 +177,16 @@ def register_block(result):
 
 
 # add up the decode steps
+# Pass 1 reads the part and basis bins after its scan only where both banks have votes.
+PASS1_BIN_CYCLES = 132
+
+
 def schedule(result, count):
     cycles = 0
     for record in result["passes"]:
         cycles += 512 + count + 3 + record["second_cycles"] + 600
+        if record["number"] == 1 and record["peaks"][0][1] and record["peaks"][1][1]:
+            cycles += PASS1_BIN_CYCLES
     if "det" in result:
         cycles += 512
     if "box" in result:
@@ -579,18 +585,29 @@ def row_bins(frame, result):
     return "pass 1 row votes %d at 10 px, %d at 20 px" % (bank[16 * 32 + 10], bank[16 * 32 + 20])
 
 
-def single_vectors(frame, result, settings):
-    saved = model.SUBMULTIPLES
-    model.SUBMULTIPLES = range(0)
+# decode again with a rule of pass 1 switched off
+def decode_with(frame, settings, parts, basis):
+    saved = (model.SUBMULTIPLES, model.BASIS_CANDIDATES)
+    if not parts:
+        model.SUBMULTIPLES = range(0)
+    if not basis:
+        model.BASIS_CANDIDATES = 0
     try:
-        plain = model.decode(model.detect(frame.pixels, settings), settings, "A")
+        return model.decode(model.detect(frame.pixels, settings), settings, "A")
     finally:
-        model.SUBMULTIPLES = saved
+        model.SUBMULTIPLES, model.BASIS_CANDIDATES = saved
+
+
+def pass1_peaks(result):
+    return " ".join("%d/%d" % peak for peak in result["passes"][0]["peaks"])
+
+
+# The basis rule stays on, so these frames need the part bins even with it.
+def single_vectors(frame, result, settings):
+    plain = decode_with(frame, settings, parts=False, basis=True)
     if plain["status"] == model.STATUS_DECODED:
         raise SystemExit("%s decodes without the part bins" % frame.note)
-    return "pass 1 peaks %s, %s without the part bins" % (
-        " ".join("%d/%d" % peak for peak in result["passes"][0]["peaks"]),
-        " ".join("%d/%d" % peak for peak in plain["passes"][0]["peaks"]))
+    return "pass 1 peaks %s, %s without the part bins" % (pass1_peaks(result), pass1_peaks(plain))
 
 
 def double_case(name, pitch, vote_word, purpose):
@@ -618,28 +635,90 @@ def case_double7():
                        "the codes of double10 at 7 px under the reset VOTE_RANGE, 14 px in range")
 
 
+# Names the basis candidate that each bank's pass-1 peak moved to, and checks that the frame decodes
+# only with the basis rule.
+BASIS_NAMES = ("P - Q", "P + Q", "(P + Q) / 2", "(P - Q) / 2")
+
+
+def basis_moves(frame, result, settings):
+    if result["status"] != model.STATUS_DECODED:
+        raise SystemExit("%s does not decode" % frame.note)
+    plain = decode_with(frame, settings, parts=True, basis=False)
+    if plain["status"] == model.STATUS_DECODED:
+        raise SystemExit("%s decodes without the basis rule" % frame.note)
+
+    # find the last candidate taken by trying the candidates one more at a time
+    banks = result["passes"][0]["banks"]
+    final = result["passes"][0]["peaks"]
+    start = plain["passes"][0]["peaks"]
+    moves = []
+    saved = model.BASIS_CANDIDATES
+    try:
+        for number in (0, 1):
+            if final[number] == start[number]:
+                continue
+            for taken in range(1, len(BASIS_NAMES) + 1):
+                model.BASIS_CANDIDATES = taken
+                if model.basis_peaks(banks, start)[number] == final[number]:
+                    break
+            moves.append("bank %d %s to %s by %s" % (
+                number, model.bin_vector(number, start[number][0]), model.bin_vector(number, final[number][0]),
+                BASIS_NAMES[taken - 1]))
+    finally:
+        model.BASIS_CANDIDATES = saved
+    if not moves:
+        raise SystemExit("%s: the basis rule moves no pass 1 peak" % frame.note)
+    return "pass 1 peaks %s, %s and status %d without the basis rule, %s" % (
+        pass1_peaks(result), pass1_peaks(plain), plain["status"], ", ".join(moves))
+
+
+def case_turned():
+    settings = dict(model.RESET_SETTINGS)
+    case = Case("turned", settings)
+    case.must_decode = True
+    case.purpose = "16 x 16 codes turned 2 to 8 degrees whose pass-1 peaks lie on a sum or difference of the vectors"
+    case.report = lambda frame, result: basis_moves(frame, result, settings)
+
+    # At these angles a diagonal displacement such as a + b falls into the bank of the other vector and
+    # can outvote it there. Seed 2102 puts bank 0's peak on a diagonal, 2110 and 2130 bank 1's on b - a
+    # and a + b, and 2148 both peaks.
+    for seed, pitch, angle, sigma in ((2102, 6.5, 8.0, 0.8), (2110, 6.0, -3.0, 0.7), (2130, 6.0, 2.2, 0.8),
+                                      (2148, 7.0, -6.3, 0.6)):
+        look = dict(HIGH, sigma=sigma)
+        frame = code_frame(seed, 16, pitch, angle, seed % 8, look)
+        frame.note += " sigma %.1f" % sigma
+        case.frames.append(frame)
+    return case
+
+
 # White frame with black pixels, each a dot of its own unless a centre is given
 def part_peaks(frame, result):
     peaks = result["passes"][0]["peaks"]
     if peaks[1][0] != 16 * 32 + 4:
         raise SystemExit("parts: pass 1 bank 1 peak at bin %d" % peaks[1][0])
     bank = result["passes"][0]["banks"][1]
-    return "pass 1 bank 1 votes %d at 4 px, %d at 24 px, %d at 28 px" % (
-        bank[16 * 32 + 4], bank[16 * 32 + 24], bank[16 * 32 + 28])
+    peak_bin, count = model.find_peak(bank)
+    taken = []
+    for k in model.SUBMULTIPLES:
+        part = (((peak_bin >> 5) - 16) // k + 16) * 32 + (peak_bin & 31) // k
+        if 2 * model.candidate_box(bank, part)[2] >= count:
+            taken.append(str(k))
+    return "pass 1 bank 1 votes %d at 4 px, %d at 24 px, %d at 28 px, part boxes taken for k %s" % (
+        bank[16 * 32 + 4], bank[16 * 32 + 24], bank[16 * 32 + 28], " ".join(taken))
 
 
 def case_parts():
     settings = {"CONTROL": 3, "DETECT": detect_word(20, 60),
                 "VOTE_RANGE": vote_range(16, 120), "CODE_SIZE": 4}
     case = Case("parts", settings)
-    case.purpose = "a pass-1 peak at 7 times its vector, found by the last two part bins of bank 1"
+    case.purpose = "a pass-1 peak at 7 times its vector, found by the part boxes of k = 5 to 7 in bank 1"
     case.report = part_peaks
     look = {"background": 200, "depth": (150, 150), "noise": 1.5}
     rng = random.Random(1900)
 
     # Pairs of dots 4 px apart, a pair every 28 px down one column. The lower dot of a pair votes 4 and
-    # 28 px, the upper one 24 and 28 px, so 28 px peaks with twice the count at 4 px, which only k = 6
-    # and k = 7 reach. A row of dots 40 px to the right fills bank 0.
+    # 28 px, the upper one 24 and 28 px, so 28 px peaks with twice the count at 4 px. Only the boxes of
+    # k = 5 to 7 reach the 4 px bin. A row of dots 40 px to the right fills bank 0.
     spots = []
     for group in range(8):
         spots.append(spot(rng, 8.0, 6.0 + 28 * group, look))
@@ -651,12 +730,76 @@ def case_parts():
     return case
 
 
+# Part boxes of bank 1 whose order matters: the k = 7 box must be judged against the scanned peak.
+def late_parts(frame, result):
+    bank = result["passes"][0]["banks"][1]
+    peak_bin, count = model.find_peak(bank)
+    sums = {}
+    for k in (6, 7):
+        part = (((peak_bin >> 5) - 16) // k + 16) * 32 + (peak_bin & 31) // k
+        sums[k] = model.candidate_box(bank, part)[2]
+    final = result["passes"][0]["peaks"][1]
+    if (peak_bin, count) != (16 * 32 + 30, 16) or final != (16 * 32 + 6, 8) or not count > 2 * sums[7] >= final[1]:
+        raise SystemExit("part_late: bank 1 scanned %d/%d, boxes %s, final %d/%d" % (peak_bin, count, sums, *final))
+    return "pass 1 bank 1 scanned 30 px with %d votes, k = 6 box %d, k = 7 box %d, final bin %d with %d" % (
+        count, sums[6], sums[7], final[0] & 31, final[1])
+
+
+def case_part_late():
+    settings = {"CONTROL": 1, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": vote_range(8, 120), "CODE_SIZE": 4}
+    case = Case("part_late", settings)
+    case.purpose = "a bank 1 part box of k = 7 that holds half the k = 6 peak but not half the scanned one"
+    case.report = late_parts
+
+    # Two columns of dots 30 px apart give bank 1 16 votes at 30 px, eight pairs 6 px apart 8 votes at
+    # 6 px and four pairs 4 px apart 4 votes at 4 px. The boxes of k = 4 to 6 take the 6 px bin, and
+    # the k = 7 box (3 to 5 px) holds 4 votes, which is half of 8 but less than half of 16. Columns
+    # 40 px apart share no pair in range. Three dots 20 px apart in a row fill bank 0.
+    points = [(x, 4 + 30 * row) for x in (8, 48) for row in range(9)]
+    points += [(88, 4 + 31 * pair + step) for pair in range(8) for step in (0, 6)]
+    points += [(128, 4 + 40 * pair + step) for pair in range(4) for step in (0, 4)]
+    points += [(170 + 20 * k, 100) for k in range(3)]
+    frame = dark_pixels(56, 250, sorted(points, key=lambda point: (point[1], point[0])))
+    frame.note = "columns of dots and dot pairs"
+    case.frames.append(frame)
+    return case
+
+
 def dark_pixels(beats, lines, points, centres=None):
     frame = Frame(beats, lines, [(x, y, 255, 0.5, True) for x, y in (centres or points)], None)
     frame.pixels = [[255] * (4 * beats) for _ in range(lines)]
     for x, y in points:
         frame.pixels[y][x] = 0
     return frame
+
+
+def basis_case(name, beats, lines, points, purpose, note):
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": model.RESET_SETTINGS["VOTE_RANGE"], "CODE_SIZE": 6}
+    case = Case(name, settings)
+    case.purpose = purpose
+    case.report = lambda frame, result: basis_moves(frame, result, settings)
+    frame = dark_pixels(beats, lines, points)
+    frame.note = note
+    case.frames.append(frame)
+    return case
+
+
+def case_diagonal():
+    # An upright 6 x 6 code at 7 px from (4, 4) with few row neighbours, so that bank 0 peaks on (7, 7).
+    points = ((11, 4), (25, 4), (32, 11), (4, 18), (18, 18), (32, 18), (39, 18), (11, 25), (18, 25), (32, 25),
+              (39, 25), (4, 32), (25, 32), (32, 32), (39, 32), (4, 39), (39, 39))
+    return basis_case("diagonal", 12, 44, points, "upright 6 x 6 code at 7 px whose bank 0 peaks on the diagonal",
+                      "17 black pixels")
+
+
+def case_difference():
+    # A 6 x 6 code with a = (7, -1) and b = (1, 7) px, whose bank 1 peaks on b - a.
+    points = ((4, 9), (18, 7), (32, 5), (5, 16), (12, 15), (26, 13), (40, 11), (13, 22), (41, 18), (7, 30),
+              (14, 29), (35, 26), (42, 25), (22, 35), (29, 34), (36, 33), (43, 32), (9, 44), (16, 43))
+    return basis_case("difference", 13, 49, points, "6 x 6 code turned 8 degrees whose bank 1 peaks on b - a",
+                      "19 black pixels")
 
 
 def widest_m(frame, result):
@@ -881,9 +1024,13 @@ def all_cases():
         case_weights(),
         case_double10(),
         case_double7(),
+        case_turned(),
         case_wrap(),
         case_wrap_edge(),
         case_parts(),
+        case_part_late(),
+        case_diagonal(),
+        case_difference(),
     ]
 
 
@@ -944,9 +1091,9 @@ Flag bit 0 set means that the frames may be streamed back to back. With it clear
 for each record and reads the registers before it sends the next frame.
 
 The schedule sums, for every pass run, 512 cycles of clear, one vote cycle for each dot plus 3, one more
-for each dot with two or more qualified pairs in a bank, and 600 for the peak search. A decode that
-reaches the inverse adds 512, the transform adds the dot count plus 8, and sampling adds 320 unless the
-box does not fit.
+for each dot with two or more qualified pairs in a bank, and 600 for the peak search. Pass 1 adds %d
+for its part and basis bins where both banks have votes. A decode that reaches the inverse adds 512, the
+transform adds the dot count plus 8, and sampling adds 320 unless the box does not fit.
 
 =========  =====================================================================================
 word       contents of an ``expect.hex`` block
@@ -982,7 +1129,7 @@ def write_readme(path, rows):
         if k == 0:
             lines.append(rule)
     lines.append(rule)
-    text = README_HEAD % (COMMAND, COMMAND)
+    text = README_HEAD % (COMMAND, COMMAND, PASS1_BIN_CYCLES)
     text += "Status 0 is ``decoded``, 1 ``no lattice``, 2 ``size`` and 3 ``orientation``.\n\n"
     text += "\n".join(lines) + "\n"
     with open(path, "w") as out:

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# Pass-1 peak rule trials on upright codes
+# Pass-1 peak rule trials
 
 import argparse
 import multiprocessing
 import os
+import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -12,40 +13,83 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import dcr_model as model  # noqa: E402
 import gen_cases as cases  # noqa: E402
 
-SETTINGS = {"CONTROL": 3, "DETECT": cases.detect_word(14, 60),
-            "VOTE_RANGE": cases.vote_range(30, 84), "CODE_SIZE": 16}
-RULES = (("single peak", range(0)), ("part bins", model.SUBMULTIPLES))
+FIRST_SEED = 7000
+RESET_RANGE = model.RESET_SETTINGS["VOTE_RANGE"]
+
+# name, pitch from, pitch to, angle, dark sites from, to, spread from, to, vote range, codes
+FRAME_SETS = [
+    ("upright 10 px, half dark, VOTE_RANGE 30 to 90", 10.0, 10.0, 0.0, 0.5, 0.5, 0.8, 0.8,
+     cases.vote_range(30, 90), 300),
+    ("upright 10 px, half dark, VOTE_RANGE 30 to 84", 10.0, 10.0, 0.0, 0.5, 0.5, 0.8, 0.8,
+     cases.vote_range(30, 84), 300),
+    ("upright 7 px, half dark, reset VOTE_RANGE", 7.0, 7.0, 0.0, 0.5, 0.5, 0.8, 0.8, RESET_RANGE, 300),
+    ("upright 7 px, 30 to 45% dark, reset VOTE_RANGE", 7.0, 7.0, 0.0, 0.30, 0.45, 0.8, 0.8, RESET_RANGE, 300),
+    ("turned up to 10 deg, 6 to 7 px, reset VOTE_RANGE", 6.0, 7.0, 10.0, 0.5, 0.5, 0.6, 0.8, RESET_RANGE, 400),
+    ("turned up to 10 deg, 7 to 8 px, reset VOTE_RANGE", 7.0, 8.0, 10.0, 0.5, 0.5, 0.6, 0.8, RESET_RANGE, 400),
+    ("turned up to 10 deg, 8 to 9 px, reset VOTE_RANGE", 8.0, 9.0, 10.0, 0.5, 0.5, 0.6, 0.8, RESET_RANGE, 400),
+]
+
+# The part-bin rule is the model's box rule, since the model has no single-bin rule.
+RULES = [
+    ("single peak", range(0), 0),
+    ("part bins", model.SUBMULTIPLES, 0),
+    ("part bins and basis candidates", model.SUBMULTIPLES, model.BASIS_CANDIDATES),
+]
+
+STATUS_NAMES = {model.STATUS_NO_LATTICE: "no lattice", model.STATUS_SIZE: "size",
+                model.STATUS_ORIENTATION: "orientation"}
 
 
-# decode one code by both rules
-def trial(seed):
+# draw one code and decode it by every rule
+def trial(job):
+    frame_set, seed = job
+    _, pitch_low, pitch_high, angle, fill_low, fill_high, spread_low, spread_high, vote_word, _ = frame_set
+    rng = random.Random(seed)
+    look = dict(cases.HIGH)
+    look["sigma"] = rng.uniform(spread_low, spread_high)
+    pitch = rng.uniform(pitch_low, pitch_high)
+    turn = rng.uniform(-angle, angle)
+    fill = rng.uniform(fill_low, fill_high)
     o = seed % 8
-    frame = cases.code_frame(seed, 16, 10.0, 0.0, o, cases.HIGH, fill=0.5)
-    frame.draw()
-    dots = model.detect(frame.pixels, SETTINGS)
+    frame = cases.code_frame(seed, 16, pitch, turn, o, look, fill=fill)
+    settings = {"CONTROL": 3, "DETECT": cases.detect_word(14, 60), "VOTE_RANGE": vote_word, "CODE_SIZE": 16}
+    dots = model.detect(frame.draw(), settings)
+
     outcome = []
-    for _, parts in RULES:
+    for _, parts, basis in RULES:
         model.SUBMULTIPLES = parts
-        result = model.decode(dots, SETTINGS, "A")
-        read = (result["status"] == model.STATUS_DECODED and result["orientation"] == o
-                and result["code"] == frame.code)
-        outcome.append((read, result["status"] == model.STATUS_DECODED and not read, result["status"]))
+        model.BASIS_CANDIDATES = basis
+        result = model.decode(dots, settings, "A")
+        decoded = result["status"] == model.STATUS_DECODED
+        read = decoded and result["orientation"] == o and result["code"] == frame.code
+        outcome.append((read, decoded and not read, result["status"]))
     return outcome
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--codes", type=int, default=300)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    print("upright 16 x 16 codes at 10 px, half the sites dark, VOTE_RANGE 30 to 84, seeds 3000 on")
+    print("16 x 16 codes, three passes, DETECT contrast 14 and strong 60, seeds %d on" % FIRST_SEED)
+    print("%-50s %-32s %-12s %-6s %s" % ("frame set", "rule", "read", "wrong", "other statuses"))
     with multiprocessing.Pool(args.jobs) as pool:
-        outcomes = pool.map(trial, range(3000, 3000 + args.codes))
-    for k, (name, _) in enumerate(RULES):
-        read = sum(1 for outcome in outcomes if outcome[k][0])
-        wrong = sum(1 for outcome in outcomes if outcome[k][1])
-        statuses = sorted(set(outcome[k][2] for outcome in outcomes if not outcome[k][0]))
-        print("%-12s %d of %d read, %d wrong, other statuses %s" % (name, read, len(outcomes), wrong, statuses))
+        for frame_set in FRAME_SETS:
+            count = frame_set[-1]
+            jobs = [(frame_set, seed) for seed in range(FIRST_SEED, FIRST_SEED + count)]
+            outcomes = pool.map(trial, jobs, chunksize=8)
+
+            # tally each rule
+            for k, (rule, _, _) in enumerate(RULES):
+                read = sum(1 for outcome in outcomes if outcome[k][0])
+                wrong = sum(1 for outcome in outcomes if outcome[k][1])
+                others = {}
+                for outcome in outcomes:
+                    if not outcome[k][0] and not outcome[k][1]:
+                        name = STATUS_NAMES[outcome[k][2]]
+                        others[name] = others.get(name, 0) + 1
+                listed = ", ".join("%s %d" % item for item in sorted(others.items())) or "-"
+                print("%-50s %-32s %-12s %-6d %s" % (frame_set[0], rule, "%d of %d" % (read, count), wrong, listed),
+                      flush=True)
 
 
 if __name__ == "__main__":
