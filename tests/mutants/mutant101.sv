@@ -1,6 +1,6 @@
-// Mutant 102 miter
+// Mutant 101 miter
 
-module mutant102_miter
+module mutant101_miter
   import dcr_pkg::*;
 (
   input  logic               clk,

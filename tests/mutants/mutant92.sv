@@ -1,6 +1,6 @@
-// Mutant 93 miter
+// Mutant 92 miter
 
-module mutant93_miter (
+module mutant92_miter (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -77,7 +77,7 @@ module mutant93_miter (
   end
 
   // Start in reset with both samplers alike. Each start is one that
-  // mutant93_start.sv proves of the sequencer and the lattice.
+  // mutant92_start.sv proves of the sequencer and the lattice.
   always @* begin
     if (!started) begin
       assume (!rst_n);

@@ -1,6 +1,6 @@
-// Mutant 93 sampler start
+// Mutant 92 sampler start
 
-module mutant93_start (
+module mutant92_start (
   input  logic               clk,
   input  logic               rst_n,
 

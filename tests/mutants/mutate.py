@@ -60,9 +60,9 @@ def mutant_23(text):
     return rename(text, "dcr_lane_tag")
 
 
-# Mutant 93 loads first_row in IDLE on !samp_start and leaves the other
+# Mutant 92 loads first_row in IDLE on !samp_start and leaves the other
 # registers of that branch alone.
-def mutant_93(text):
+def mutant_92(text):
     text, load = take_line(text, r"^\s*first_row <= (\{~box_jmin.*\});\n")
     text = replace_once(text, "        IDLE: begin\n",
                         f"        IDLE: begin\n          if (!samp_start) begin\n"
@@ -71,29 +71,38 @@ def mutant_93(text):
 
 
 # Lattice drain cut to 6 cycles, so the box still moves after xform_done
-def sanity_93(text):
+def sanity_92(text):
     return replace_all(text, r"(localparam logic \[4:0\] DRAIN_CYCLES = )5'd\d+;", r"\g<1>5'd6;", 1)
 
 
-# Mutant 102 holds dec_busy at 1 in the increment of dec_cycles
-def mutant_102(text):
+# Mutant 101 holds dec_busy at 1 in the increment of dec_cycles
+def mutant_101(text):
     text = replace_once(text, "if (dec_busy && (dec_cycles != 16'hffff))", "if (1'b1 && (dec_cycles != 16'hffff))")
     return rename(text, "dcr_seq")
 
 
 # The same term at 0, so the counter stops at 1
-def sanity_102(text):
+def sanity_101(text):
     text = replace_once(text, "if (dec_busy && (dec_cycles != 16'hffff))", "if (1'b0 && (dec_cycles != 16'hffff))")
     return rename(text, "dcr_seq")
+
+
+# Mutant 109 never selects the INV_DIV arm of the recip_over mux, so the
+# register holds through the whole division, in both phases. The other
+# registers of that arm keep their logic.
+def mutant_109(text):
+    text, _ = take_line(text, r"^\s*recip_over <= recip_over \|\| recip\[37\];\n")
+    return rename(text, "dcr_lattice")
 
 
 VARIANTS = {
     "7": ("dcr_hist_bank.sv", mutant_7),
     "23": ("dcr_lane_tag.sv", mutant_23),
-    "93": ("dcr_sampler.sv", mutant_93),
-    "93-sanity": ("dcr_lattice.sv", sanity_93),
-    "102": ("dcr_seq.sv", mutant_102),
-    "102-sanity": ("dcr_seq.sv", sanity_102),
+    "92": ("dcr_sampler.sv", mutant_92),
+    "92-sanity": ("dcr_lattice.sv", sanity_92),
+    "101": ("dcr_seq.sv", mutant_101),
+    "101-sanity": ("dcr_seq.sv", sanity_101),
+    "109": ("dcr_lattice.sv", mutant_109),
 }
 
 
