@@ -1151,10 +1151,10 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [12];
+    string names [13];
     bit ok;
     names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "diagonal", "difference",
-              "empty"};
+              "flat_det", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin
