@@ -276,3 +276,43 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.117 (52.6%)
      - ``release-1.5.rst``
+   * - gr-1.6a
+     - 
+     - synthesis to the clock stage at 4 threads, first version of the pass-1 candidates (weights taken at the candidate's centre, not committed)
+     - -0.547 (clock stage, flow estimate)
+     - -26.9
+     - +0.071
+     - 
+     - 
+     - 
+     - ``release-1.6.rst``
+   * - gr-1.6
+     - 34a65c1
+     - synthesis to global route at 4 threads, RTL of ``release-1.6``
+     - +0.055 (after repair, flow estimate)
+     - 0.0
+     - +0.080
+     - 0 at global route (255 nets on the detour list)
+     - 
+     - 
+     - ``release-1.6.rst``
+   * - signoff-34a65c1
+     - 34a65c1
+     - ``make signoff`` from a fresh clone, stopped during revision A's DRC: ``lock`` failed on 16 changed schedule files, every other check run so far passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-1.6.rst``
+   * - release-1.6
+     - 735add8
+     - ``make signoff`` from a fresh clone: revision A signed off (SIGNOFF PASS, 29 checks, 67.97 mW); the full revision B's ECO stopped on an antenna rule; clock skew and the RTL reset check failed; the flag-only variant signed off afterwards by hand (``make signoff-flag``: SIGNOFF PASS, 30 checks)
+     - +0.131 (sign-off, slow)
+     - 0.0
+     - +0.098 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 0 (DRC, LVS, router, antenna)
+     - 1.133 (53.0%)
+     - ``release-1.6.rst``
