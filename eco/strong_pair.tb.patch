@@ -116,16 +116,16 @@
  Running it
  ----------
 @@ -27,7 +27,8 @@
- ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                                                                                   each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
- ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                                                                                   a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
- ``dense``                       ``dense`` twice, ``full``                                                                                                                                       dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
--``hist``                        ``hist``, ``deep``, ``codes_n10``                                                                                                                               votes to both halves of one histogram word, checked through the peak counts, votes that come only from the predecessor ``VOTE_DEPTH`` dots back, then consecutive frames
-+``hist``                        ``hist``, ``deep``, ``codes_n10``, ``weights``                                                                                                                  votes to both halves of one histogram word, checked through the peak counts, votes that come only from the predecessor ``VOTE_DEPTH`` dots back, consecutive frames, then votes of weights 1 and 2 to one bin
-+``strong_pair``                 ``weights``                                                                                                                                                     strong and plain pairs voting to one bin at gaps of 1 to 4 dots, so that the weight changes between votes that meet in the bypass, checked through the peak bins and counts of three passes, the vectors and ``STRONG_VOTES``
- ``smallest``                    ``smallest``                                                                                                                                                    a 2 x 5 beat frame offered in the first cycle after reset, then tiny frames back to back
- ==============================  ==============================================================================================================================================================  ======================================================================================================================================================================================================================================================================================================================================================================================
+ ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                                                                                                          each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
+ ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                                                                                                          a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
+ ``dense``                       ``dense`` twice, ``full``                                                                                                                                                              dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
+-``hist``                        ``hist``, ``deep``, ``codes_n10``                                                                                                                                                      votes to both halves of one histogram word, checked through the peak counts, votes that come only from the predecessor ``VOTE_DEPTH`` dots back, then consecutive frames
++``hist``                        ``hist``, ``deep``, ``codes_n10``, ``weights``                                                                                                                                         votes to both halves of one histogram word, checked through the peak counts, votes that come only from the predecessor ``VOTE_DEPTH`` dots back, consecutive frames, then votes of weights 1 and 2 to one bin
++``strong_pair``                 ``weights``                                                                                                                                                                            strong and plain pairs voting to one bin at gaps of 1 to 4 dots, so that the weight changes between votes that meet in the bypass, checked through the peak bins and counts of three passes, the vectors and ``STRONG_VOTES``
+ ``smallest``                    ``smallest``                                                                                                                                                                           a 2 x 5 beat frame offered in the first cycle after reset, then tiny frames back to back
+ ==============================  =====================================================================================================================================================================================  =======================================================================================================================================================================================================================================================================================================================================================================================================================================================================
  
-@@ -43,6 +44,8 @@
+@@ -45,6 +46,8 @@
  
  Each case folder also holds ``schedule.hex``, the decode time of every frame by the schedule of the specification. The vote step there takes one cycle a dot, plus one for each dot that has more than one qualified pair in a bank, and the other steps take their listed cycles. ``DECODE_CYCLES`` of a frame run one at a time must lie within 150 cycles of that time plus the cycles in which the testbench held ``res_ready`` low during the decode. A streamed frame without back-pressure must not take more than the schedule, 100 cycles of drain and the same 150 cycles.
  

@@ -258,14 +258,34 @@ def submultiple_peak(bank, peak_bin, count):
     return best
 
 
-# displacement (dx, dy) in pixels of a pass-1 bin, and the bin of a displacement in a bank
+# displacement (dx, dy) in pixels of a pass-1 bin
 def bin_vector(number, peak_bin):
     primary = peak_bin & 31
     secondary = (peak_bin >> 5) - 16
     return (primary, secondary) if number == 0 else (secondary, primary)
 
 
-def vector_bin(number, vector):
+# Then the two banks' peaks take basis rounds. In each round, bank 0 with its peak P and bank 1's peak Q,
+# and bank 1 with its peak P and bank 0's peak Q, both from the peaks at the round's start, try
+# candidates (i P + j Q) / n. A peak's vector is its bin's centre, (8 x + 3, 8 (y - 16) + 3) in 1/8
+# pixel, and a candidate is floored to 1/8 pixel and turned into the bank's half. A candidate is taken
+# where it lies in the bank, is shorter than the bank's peak and than any candidate taken before in the
+# round by the square of its Euclidean length, and its box is taken. The first round's candidates
+# reach the code's vectors from a peak pair that spans a lattice of 1, 2, 3 or 5 times the code's cell
+# (such as a + b with 2a - b); the second round repeats the short steps from the moved peaks.
+BASIS_ROUNDS = (
+    ((1, -1, 1), (1, 1, 1), (1, 1, 2), (1, -1, 2), (1, 1, 3), (1, -1, 3), (2, 1, 5), (2, -1, 5)),
+    ((1, -1, 1), (1, 1, 1), (1, 1, 2), (1, -1, 2)),
+)
+
+
+def bin_centre(number, peak_bin):
+    primary = 8 * (peak_bin & 31) + 3
+    secondary = 8 * ((peak_bin >> 5) - 16) + 3
+    return (primary, secondary) if number == 0 else (secondary, primary)
+
+
+def candidate_bin(number, vector):
     dx, dy = vector
     if number == 0:
         if dx < 0:
@@ -275,36 +295,32 @@ def vector_bin(number, vector):
         if dy < 0:
             dx, dy = -dx, -dy
         primary, secondary = dy, dx
-    if not (1 <= primary <= 31 and -16 <= secondary <= 15 and abs(secondary) <= primary):
-        return None
-    return (secondary + 16) * 32 + primary
+    bin_primary = primary >> 3
+    bin_secondary = secondary >> 3
+    if not (1 <= bin_primary <= 31 and -16 <= bin_secondary <= 15 and abs(bin_secondary) <= bin_primary):
+        return None, 0
+    return (bin_secondary + 16) * 32 + bin_primary, primary * primary + secondary * secondary
 
 
-# Then each bank's peak P, with the other bank's peak Q, gives way to the shortest of P - Q, P + Q,
-# (P + Q) / 2 and (P - Q) / 2 (floor halves) that lies in the bank, is shorter than P by |dx| + |dy|
-# and whose box is taken, so that a peak on a sum or difference of the code's vectors, or a pair of
-# such peaks, yields the vectors themselves. Both banks start from the peaks of the part bins.
-BASIS_CANDIDATES = 4
-
-
-def basis_peaks(banks, peaks):
-    vectors = [bin_vector(0, peaks[0][0]), bin_vector(1, peaks[1][0])]
+def basis_peaks(banks, peaks, trace=None):
     result = list(peaks)
-    for number in (0, 1):
-        p = vectors[number]
-        q = vectors[1 - number]
-        shortest = abs(p[0]) + abs(p[1])
-        candidates = [(p[0] - q[0], p[1] - q[1]), (p[0] + q[0], p[1] + q[1]),
-                      ((p[0] + q[0]) >> 1, (p[1] + q[1]) >> 1), ((p[0] - q[0]) >> 1, (p[1] - q[1]) >> 1)]
-        for vector in candidates[:BASIS_CANDIDATES]:
-            candidate = vector_bin(number, vector)
-            length = abs(vector[0]) + abs(vector[1])
-            if candidate is None or length >= shortest:
-                continue
-            box_bin, box_count, total = candidate_box(banks[number], candidate)
-            if 2 * total >= peaks[number][1]:
-                result[number] = (box_bin, box_count)
-                shortest = length
+    for round_number, candidates in enumerate(BASIS_ROUNDS):
+        start = list(result)
+        for number in (0, 1):
+            p = bin_centre(number, start[number][0])
+            q = bin_centre(1 - number, start[1 - number][0])
+            shortest = p[0] * p[0] + p[1] * p[1]
+            for i, j, n in candidates:
+                vector = ((i * p[0] + j * q[0]) // n, (i * p[1] + j * q[1]) // n)
+                candidate, length = candidate_bin(number, vector)
+                if candidate is None or length >= shortest:
+                    continue
+                box_bin, box_count, total = candidate_box(banks[number], candidate)
+                if 2 * total >= peaks[number][1]:
+                    result[number] = (box_bin, box_count)
+                    shortest = length
+                    if trace is not None:
+                        trace.append((round_number, number, (i, j, n)))
     return result
 
 

@@ -10,7 +10,8 @@ module dcr_peak (
   input  logic [1:0]         dec_pass,
 
   output logic               rd_en,
-  output logic [8:0]         rd_addr,
+  output logic [8:0]         rd_addr0,
+  output logic [8:0]         rd_addr1,
   input  logic [31:0]        rd_data0,
   input  logic [31:0]        rd_data1,
 
@@ -42,6 +43,7 @@ module dcr_peak (
     FOUND,
     PART,
     PART_WAIT,
+    BASIS_LOAD,
     BASIS,
     BASIS_WAIT,
     NEIGHBOUR,
@@ -64,152 +66,255 @@ module dcr_peak (
   // address the neighbour words
   // Each of the three rows needs the words of the columns left and right of the centre, both clamped to
   // 0..31. Rows outside the bank and a second word equal to the first are not read. The centre is the
-  // peak for the means and a candidate bin in the pass-1 box reads.
-  // The weights and means take the peak's own coordinates, so that the candidate arithmetic reaches
-  // only the read address and the step registers.
+  // peak for the means, and in the pass-1 box reads each bank reads the box of its own candidate.
   logic       boxing;
-  logic [9:0] candidate;
-
-  logic [9:0]        peak_centre;
-  logic [4:0]        centre_x;
-  logic [4:0]        centre_y;
-  logic [9:0]        read_centre;
-  logic [4:0]        read_x;
-  logic signed [6:0] row;
-  logic [4:0]        left;
-  logic [4:0]        right;
-  logic [3:0]        column_word;
-  logic              neighbour_use;
+  logic [9:0] peak_centre;
+  logic [4:0] centre_x;
+  logic [4:0] centre_y;
+  logic [9:0] part_centre [2];
+  logic [9:0] part_bin [2];
+  logic [9:0] candidate_bin [2];
+  logic [9:0] read_centre [2];
+  logic [4:0] read_x [2];
+  logic [8:0] read_addr [2];
+  logic       read_use [2];
 
   assign boxing = (state == PART) | (state == BASIS);
   assign peak_centre = bank ? peak_bin1 : peak_bin0;
   assign centre_x = peak_centre[4:0];
   assign centre_y = peak_centre[9:5];
-  assign read_centre = boxing ? candidate : peak_centre;
-  assign read_x = read_centre[4:0];
-  assign row = $signed({2'b00, read_centre[9:5]}) + $signed({5'd0, neighbour_step[2:1]}) - 7'sd1;
-  assign left = (read_x == 5'd0) ? 5'd0 : read_x - 5'd1;
-  assign right = (read_x == 5'd31) ? 5'd31 : read_x + 5'd1;
-  assign column_word = neighbour_step[0] ? right[4:1] : left[4:1];
-  assign neighbour_use = (row >= 7'sd0) & (row <= 7'sd31) & ~(neighbour_step[0] & (left[4:1] == right[4:1]));
+
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic signed [6:0] row;
+    logic [4:0]        left;
+    logic [4:0]        right;
+    logic [3:0]        column_word;
+
+    assign read_centre[b] = (state == BASIS) ? candidate_bin[b] : (state == PART) ? part_bin[b] : peak_centre;
+    assign read_x[b] = read_centre[b][4:0];
+    assign row = $signed({2'b00, read_centre[b][9:5]}) + $signed({5'd0, neighbour_step[2:1]}) - 7'sd1;
+    assign left = (read_x[b] == 5'd0) ? 5'd0 : read_x[b] - 5'd1;
+    assign right = (read_x[b] == 5'd31) ? 5'd31 : read_x[b] + 5'd1;
+    assign column_word = neighbour_step[0] ? right[4:1] : left[4:1];
+    assign read_addr[b] = {row[4:0], column_word};
+    assign read_use[b] = (row >= 7'sd0) & (row <= 7'sd31) & ~(neighbour_step[0] & (left[4:1] == right[4:1]));
+  end
 
   // address the part bins
-  // In pass 1 a bank's peak gives way to the box of its k-th part, for k from 2 to 7, so that a vote
-  // range that admits multiples of the code's vectors still finds the vectors themselves.
-  logic       part_bank;
+  // In pass 1 each bank's peak gives way to the box of its k-th part, for k from 2 to 7, so that a vote
+  // range that admits multiples of the code's vectors still finds the vectors themselves. Both banks
+  // read their parts side by side.
   logic [2:0] part_k;
-  logic [4:0] part_x;
-  logic [4:0] part_y;
-  logic [9:0] part_centre;
-
   logic [9:0] scan_bin0;
   logic [9:0] scan_bin1;
 
-  assign part_centre = part_bank ? scan_bin1 : scan_bin0;
+  assign part_centre[0] = scan_bin0;
+  assign part_centre[1] = scan_bin1;
 
   // floor(x / k) and floor((y - 16) / k) + 16, from unsigned sums
+  for (genvar b = 0; b < 2; b++) begin : g_part
+    logic [4:0] part_x;
+    logic [4:0] part_y;
+
+    always_comb begin
+      case (part_k)
+        3'd2: begin
+          part_x = part_centre[b][4:0] >> 1;
+          part_y = 5'((6'(part_centre[b][9:5]) >> 1) + 6'd8);
+        end
+        3'd3: begin
+          part_x = 5'(6'(part_centre[b][4:0]) / 6'd3);
+          part_y = 5'((6'(part_centre[b][9:5]) + 6'd2) / 6'd3 + 6'd10);
+        end
+        3'd4: begin
+          part_x = part_centre[b][4:0] >> 2;
+          part_y = 5'((6'(part_centre[b][9:5]) >> 2) + 6'd12);
+        end
+        3'd5: begin
+          part_x = 5'(6'(part_centre[b][4:0]) / 6'd5);
+          part_y = 5'((6'(part_centre[b][9:5]) + 6'd4) / 6'd5 + 6'd12);
+        end
+        3'd6: begin
+          part_x = 5'(6'(part_centre[b][4:0]) / 6'd6);
+          part_y = 5'((6'(part_centre[b][9:5]) + 6'd2) / 6'd6 + 6'd13);
+        end
+        default: begin
+          part_x = 5'(6'(part_centre[b][4:0]) / 6'd7);
+          part_y = 5'((6'(part_centre[b][9:5]) + 6'd5) / 6'd7 + 6'd13);
+        end
+      endcase
+    end
+
+    assign part_bin[b] = {part_y, part_x};
+  end
+
+  // form the basis candidates
+  // Each bank's candidates are (i P + j Q) / n, with P its own peak and Q the other bank's, both taken as
+  // their bin centres in 1/8 pixel as (dx, dy), so bank 0 holds (8 x + 3, 8 (y - 16) + 3) and bank 1
+  // the same swapped. The index runs three cycles ahead of the reads through a three-stage pipeline.
+  // Index 15 gives P itself, whose length starts the round.
+  logic [3:0]         basis_index;
+  logic [3:0]         feed_index;
+  logic               basis_round;
+  logic [1:0]         load_step;
+  logic signed [9:0]  centre_dx [2];
+  logic signed [9:0]  centre_dy [2];
+  logic [16:0]        candidate_length [2];
+  logic               candidate_fits [2];
+
+  assign centre_dx[0] = $signed({2'b00, scan_bin0[4:0], 3'd3});
+  assign centre_dy[0] = $signed({2'b00, scan_bin0[9:5], 3'd3}) - 10'sd128;
+  assign centre_dx[1] = $signed({2'b00, scan_bin1[9:5], 3'd3}) - 10'sd128;
+  assign centre_dy[1] = $signed({2'b00, scan_bin1[4:0], 3'd3});
+
+  // feed the pipeline
   always_comb begin
-    case (part_k)
-      3'd2: begin
-        part_x = part_centre[4:0] >> 1;
-        part_y = 5'((6'(part_centre[9:5]) >> 1) + 6'd8);
+    if (state == BASIS_LOAD) begin
+      feed_index = (load_step == 2'd0) ? 4'd15 : 4'd0;
+    end else begin
+      feed_index = (neighbour_step >= 3'd3) ? basis_index + 4'd1 : basis_index;
+    end
+  end
+
+  // pick i, j and n
+  logic       feed_double;
+  logic       feed_minus;
+  logic       feed_alone;
+  logic [1:0] feed_divisor;
+
+  always_comb begin
+    feed_double = 1'b0;
+    feed_minus = 1'b0;
+    feed_alone = 1'b0;
+    feed_divisor = 2'd0;
+    case (feed_index)
+      4'd0: feed_minus = 1'b1;
+      4'd1: ;
+      4'd2: feed_divisor = 2'd1;
+      4'd3: begin
+        feed_minus = 1'b1;
+        feed_divisor = 2'd1;
       end
-      3'd3: begin
-        part_x = 5'(6'(part_centre[4:0]) / 6'd3);
-        part_y = 5'((6'(part_centre[9:5]) + 6'd2) / 6'd3 + 6'd10);
+      4'd4: feed_divisor = 2'd2;
+      4'd5: begin
+        feed_minus = 1'b1;
+        feed_divisor = 2'd2;
       end
-      3'd4: begin
-        part_x = part_centre[4:0] >> 2;
-        part_y = 5'((6'(part_centre[9:5]) >> 2) + 6'd12);
+      4'd6: begin
+        feed_double = 1'b1;
+        feed_divisor = 2'd3;
       end
-      3'd5: begin
-        part_x = 5'(6'(part_centre[4:0]) / 6'd5);
-        part_y = 5'((6'(part_centre[9:5]) + 6'd4) / 6'd5 + 6'd12);
+      4'd7: begin
+        feed_double = 1'b1;
+        feed_minus = 1'b1;
+        feed_divisor = 2'd3;
       end
-      3'd6: begin
-        part_x = 5'(6'(part_centre[4:0]) / 6'd6);
-        part_y = 5'((6'(part_centre[9:5]) + 6'd2) / 6'd6 + 6'd13);
-      end
-      default: begin
-        part_x = 5'(6'(part_centre[4:0]) / 6'd7);
-        part_y = 5'((6'(part_centre[9:5]) + 6'd5) / 6'd7 + 6'd13);
-      end
+      default: feed_alone = 1'b1;
     endcase
   end
 
-  // address the basis candidates
-  // Then each bank's peak P, with the other bank's peak Q, tries P - Q, P + Q and their floor halves, so
-  // that a peak on a sum or difference of the code's vectors gives way to the vectors themselves.
-  // Displacements are (dx, dy) in pixels, bank 0 holding (x, y - 16) and bank 1 (y - 16, x).
-  logic [2:0]        basis_index;
-  logic              basis_bank;
-  logic signed [6:0] own_dx;
-  logic signed [6:0] own_dy;
-  logic signed [6:0] other_dx;
-  logic signed [6:0] other_dy;
-  logic signed [6:0] sum_dx;
-  logic signed [6:0] sum_dy;
-  logic signed [6:0] difference_dx;
-  logic signed [6:0] difference_dy;
-  logic signed [6:0] try_dx;
-  logic signed [6:0] try_dy;
-  logic signed [6:0] try_primary;
-  logic signed [6:0] try_secondary;
-  logic signed [6:0] primary;
-  logic signed [6:0] secondary;
-  logic [6:0]        try_length;
-  logic              try_fits;
+  for (genvar b = 0; b < 2; b++) begin : g_candidate
+    logic signed [11:0] own_dx;
+    logic signed [11:0] own_dy;
+    logic signed [11:0] other_dx;
+    logic signed [11:0] other_dy;
+    logic signed [11:0] sum_dx;
+    logic signed [11:0] sum_dy;
+    logic [1:0]         sum_divisor;
+    logic signed [11:0] primary;
+    logic signed [11:0] secondary;
+    logic signed [8:0]  bin_primary;
+    logic signed [8:0]  bin_secondary;
+    logic               fits;
+    logic [7:0]         primary_size;
+    logic [7:0]         secondary_size;
+    logic [9:0]         turned_bin;
+    logic               turned_fits;
+    logic [7:0]         turned_primary;
+    logic [7:0]         turned_secondary;
 
-  assign basis_bank = basis_index[2];
-  assign own_dx = basis_bank ? 7'(scan_bin1[9:5]) - 7'sd16 : 7'(scan_bin0[4:0]);
-  assign own_dy = basis_bank ? 7'(scan_bin1[4:0]) : 7'(scan_bin0[9:5]) - 7'sd16;
-  assign other_dx = basis_bank ? 7'(scan_bin0[4:0]) : 7'(scan_bin1[9:5]) - 7'sd16;
-  assign other_dy = basis_bank ? 7'(scan_bin0[9:5]) - 7'sd16 : 7'(scan_bin1[4:0]);
-  assign sum_dx = own_dx + other_dx;
-  assign sum_dy = own_dy + other_dy;
-  assign difference_dx = own_dx - other_dx;
-  assign difference_dy = own_dy - other_dy;
+    assign own_dx = feed_double ? 12'(centre_dx[b]) <<< 1 : 12'(centre_dx[b]);
+    assign own_dy = feed_double ? 12'(centre_dy[b]) <<< 1 : 12'(centre_dy[b]);
+    assign other_dx = feed_alone ? 12'sd0 : feed_minus ? -12'(centre_dx[1 - b]) : 12'(centre_dx[1 - b]);
+    assign other_dy = feed_alone ? 12'sd0 : feed_minus ? -12'(centre_dy[1 - b]) : 12'(centre_dy[1 - b]);
 
-  always_comb begin
-    case (basis_index[1:0])
-      2'd0: {try_dx, try_dy} = {difference_dx, difference_dy};
-      2'd1: {try_dx, try_dy} = {sum_dx, sum_dy};
-      2'd2: {try_dx, try_dy} = {sum_dx >>> 1, sum_dy >>> 1};
-      default: {try_dx, try_dy} = {difference_dx >>> 1, difference_dy >>> 1};
-    endcase
+    // add P and Q
+    always_ff @(posedge clk) begin
+      sum_dx <= own_dx + other_dx;
+      sum_dy <= own_dy + other_dy;
+      sum_divisor <= feed_divisor;
+    end
+
+    // divide with floor, offset by 510 to divide unsigned sums
+    function automatic logic signed [11:0] floor_divide(input logic signed [11:0] value, input logic [1:0] divisor);
+      logic [10:0] lifted;
+      logic [21:0] scaled_three;
+      logic [23:0] scaled_five;
+      lifted = 11'(value + 12'sd510);
+      scaled_three = 22'(lifted) * 22'd683;
+      scaled_five = 24'(lifted) * 24'd1639;
+      case (divisor)
+        2'd0: floor_divide = value;
+        2'd1: floor_divide = value >>> 1;
+        2'd2: floor_divide = $signed({1'b0, scaled_three[21:11]}) - 12'sd170;
+        default: floor_divide = $signed({1'b0, scaled_five[23:13]}) - 12'sd102;
+      endcase
+    endfunction
+
+    // turn the candidate into the bank's half
+    always_ff @(posedge clk) begin
+      if (b == 0) begin
+        primary <= floor_divide(sum_dx, sum_divisor);
+        secondary <= floor_divide(sum_dy, sum_divisor);
+      end else begin
+        primary <= floor_divide(sum_dy, sum_divisor);
+        secondary <= floor_divide(sum_dx, sum_divisor);
+      end
+    end
+
+    assign bin_primary = primary[11] ? 9'(-primary >>> 3) : 9'(primary >>> 3);
+    assign bin_secondary = primary[11] ? 9'(-secondary >>> 3) : 9'(secondary >>> 3);
+    assign fits = (bin_primary >= 9'sd1) & (bin_primary <= 9'sd31) & (bin_secondary >= -9'sd16)
+                & (bin_secondary <= 9'sd15) & (bin_secondary <= bin_primary) & (-bin_secondary <= bin_primary);
+    assign primary_size = primary[11] ? 8'(-primary) : 8'(primary);
+    assign secondary_size = secondary[11] ? 8'(-secondary) : 8'(secondary);
+
+    // register the bin and the squared length
+    always_ff @(posedge clk) begin
+      turned_bin <= {5'(bin_secondary + 9'sd16), bin_primary[4:0]};
+      turned_fits <= fits;
+      turned_primary <= primary_size;
+      turned_secondary <= secondary_size;
+    end
+
+    assign candidate_bin[b] = turned_bin;
+    assign candidate_fits[b] = turned_fits;
+    assign candidate_length[b] = 17'(turned_primary * turned_primary) + 17'(turned_secondary * turned_secondary);
   end
-
-  // turn the candidate into the bank's half
-  assign try_primary = basis_bank ? try_dy : try_dx;
-  assign try_secondary = basis_bank ? try_dx : try_dy;
-  assign primary = try_primary[6] ? -try_primary : try_primary;
-  assign secondary = try_primary[6] ? -try_secondary : try_secondary;
-  assign try_length = 7'(primary) + (secondary[6] ? 7'(-secondary) : 7'(secondary));
-  assign try_fits = (primary >= 7'sd1) & (primary <= 7'sd31) & (secondary >= -7'sd16) & (secondary <= 7'sd15)
-                  & (secondary <= primary) & (-secondary <= primary);
-
-  assign candidate = (state == BASIS) ? {5'(secondary + 7'sd16), primary[4:0]} : {part_y, part_x};
 
   // read both banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= (state == SCAN) | ((boxing | (state == NEIGHBOUR)) & neighbour_use);
+      rd_en <= (state == SCAN) | (boxing & (read_use[0] | read_use[1])) | ((state == NEIGHBOUR) & read_use[0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == SCAN) begin
-      rd_addr <= scan_addr;
+      rd_addr0 <= scan_addr;
+      rd_addr1 <= scan_addr;
     end else begin
-      rd_addr <= {row[4:0], column_word};
+      rd_addr0 <= read_addr[0];
+      rd_addr1 <= read_addr[1];
     end
   end
 
   // follow each word to its arrival
   logic [1:0] data_valid;
-  logic [8:0] data_addr [2];
+  logic [8:0] data_addr0 [2];
+  logic [8:0] data_addr1 [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,58 +325,75 @@ module dcr_peak (
   end
 
   always_ff @(posedge clk) begin
-    data_addr[0] <= rd_addr;
-    data_addr[1] <= data_addr[0];
+    data_addr0[0] <= rd_addr0;
+    data_addr0[1] <= data_addr0[0];
+    data_addr1[0] <= rd_addr1;
+    data_addr1[1] <= data_addr1[0];
   end
 
   // follow each box step to its arrival
-  // A step carries its candidate along, so that the boxes of consecutive candidates stream through the
-  // reads without a gap. A step without a read still marks the first and last of its box.
+  // A step carries both banks' candidates along, so that the boxes of consecutive candidates stream
+  // through the reads without a gap. A step without a read still marks the first and last of its box.
   typedef struct packed {
-    logic       active;
-    logic       first;
-    logic       last;
-    logic       fits;
-    logic       basis;
-    logic       bank;
-    logic [6:0] length;
-    logic [4:0] centre_x;
+    logic        active;
+    logic        first;
+    logic        last;
+    logic        basis;
+    logic        use0;
+    logic        use1;
+    logic        fits0;
+    logic        fits1;
+    logic [16:0] length0;
+    logic [16:0] length1;
+    logic [4:0]  centre_x0;
+    logic [4:0]  centre_x1;
   } step_t;
 
   step_t step_issue;
-  step_t step_track [3];
+  step_t step_track0;
+  step_t step_track1;
+  step_t step_track2;
 
   assign step_issue.active = boxing;
   assign step_issue.first = neighbour_step == 3'd0;
   assign step_issue.last = neighbour_step == 3'd5;
-  assign step_issue.fits = (state == PART) | try_fits;
   assign step_issue.basis = state == BASIS;
-  assign step_issue.bank = (state == BASIS) ? basis_bank : (state == PART) ? part_bank : bank;
-  assign step_issue.length = try_length;
-  assign step_issue.centre_x = read_x;
+  assign step_issue.use0 = read_use[0];
+  assign step_issue.use1 = read_use[1];
+  assign step_issue.fits0 = (state == PART) | candidate_fits[0];
+  assign step_issue.fits1 = (state == PART) | candidate_fits[1];
+  assign step_issue.length0 = candidate_length[0];
+  assign step_issue.length1 = candidate_length[1];
+  assign step_issue.centre_x0 = read_x[0];
+  assign step_issue.centre_x1 = read_x[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_track[0] <= '0;
-      step_track[1] <= '0;
-      step_track[2] <= '0;
+      step_track0 <= '0;
+      step_track1 <= '0;
+      step_track2 <= '0;
     end else begin
-      step_track[0] <= step_issue;
-      step_track[1] <= step_track[0];
-      step_track[2] <= step_track[1];
+      step_track0 <= step_issue;
+      step_track1 <= step_track0;
+      step_track2 <= step_track1;
     end
   end
 
   // snapshot the peaks that the candidates start from
+  // The counts that judge a box are the scanned peaks' for the parts and the parts' peaks for both basis
+  // rounds. Each round starts from the peaks that the round before left.
   logic        box_busy;
   logic        part_over;
+  logic        round_over;
   logic [15:0] scan_count0;
   logic [15:0] scan_count1;
 
   always_ff @(posedge clk) begin
-    if ((state == FOUND) | part_over) begin
+    if ((state == FOUND) | part_over | round_over) begin
       scan_bin0 <= peak_bin0;
       scan_bin1 <= peak_bin1;
+    end
+    if ((state == FOUND) | part_over) begin
       scan_count0 <= peak_count0;
       scan_count1 <= peak_count1;
     end
@@ -295,8 +417,6 @@ module dcr_peak (
   // weigh the neighbour words
   // A bank never holds more than 2,048 counts in a pass (512 dots, two votes a bank, at most 2 a vote),
   // so every count and the sums over nine bins fit 12 bits.
-  logic              arrive_bank;
-  logic [4:0]        arrive_x;
   logic [31:0]       word;
   logic signed [5:0] offset_lo;
   logic signed [5:0] offset_hi;
@@ -305,11 +425,9 @@ module dcr_peak (
   logic [11:0]       count_lo;
   logic [11:0]       count_hi;
 
-  assign arrive_bank = step_track[2].active ? step_track[2].bank : bank;
-  assign arrive_x = step_track[2].active ? step_track[2].centre_x : centre_x;
-  assign word = arrive_bank ? rd_data1 : rd_data0;
-  assign offset_lo = $signed({1'b0, data_addr[1][3:0], 1'b0}) - $signed({1'b0, arrive_x});
-  assign offset_hi = $signed({1'b0, data_addr[1][3:0], 1'b1}) - $signed({1'b0, arrive_x});
+  assign word = bank ? rd_data1 : rd_data0;
+  assign offset_lo = $signed({1'b0, data_addr0[1][3:0], 1'b0}) - $signed({1'b0, centre_x});
+  assign offset_hi = $signed({1'b0, data_addr0[1][3:0], 1'b1}) - $signed({1'b0, centre_x});
   assign member_lo = data_valid[1] & (offset_lo >= -6'sd1) & (offset_lo <= 6'sd1);
   assign member_hi = data_valid[1] & (offset_hi >= -6'sd1) & (offset_hi <= 6'sd1);
   assign count_lo = member_lo ? word[11:0] : 12'd0;
@@ -320,17 +438,12 @@ module dcr_peak (
   logic signed [13:0] term_across;
   logic               term_up;
   logic               term_down;
-  step_t              term_step;
-  logic [11:0]        term_best;
-  logic [9:0]         term_best_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
-      term_step <= '0;
     end else begin
       term_valid <= data_valid[1] & ((state == NEIGHBOUR) | (state == NEIGHBOUR_WAIT));
-      term_step <= step_track[2];
     end
   end
 
@@ -339,23 +452,21 @@ module dcr_peak (
     term_sum <= {1'b0, count_lo} + {1'b0, count_hi};
     term_across <= (offset_lo[5] ? -$signed({2'b00, count_lo}) : (offset_lo == 6'sd1) ? $signed({2'b00, count_lo}) : 14'sd0)
                  + (offset_hi[5] ? -$signed({2'b00, count_hi}) : (offset_hi == 6'sd1) ? $signed({2'b00, count_hi}) : 14'sd0);
-    term_up <= data_addr[1][8:4] < centre_y;
-    term_down <= data_addr[1][8:4] > centre_y;
-    term_best <= (count_hi > count_lo) ? count_hi : count_lo;
-    term_best_bin <= {data_addr[1], count_hi > count_lo};
+    term_up <= data_addr0[1][8:4] < centre_y;
+    term_down <= data_addr0[1][8:4] > centre_y;
   end
 
-  // sum each candidate's box and find its highest bin, the first on a tie
-  logic [11:0] box_sum;
-  logic [11:0] box_best;
-  logic [9:0]  box_bin;
-  logic        box_done;
-  step_t       box_step;
+  // sum each bank's candidate box and find its highest bin, the first on a tie
+  step_t term_step;
+  step_t box_step;
+  logic  box_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      term_step <= '0;
       box_done <= 1'b0;
     end else begin
+      term_step <= step_track2;
       box_done <= term_step.active & term_step.last;
     end
   end
@@ -363,46 +474,88 @@ module dcr_peak (
   always_ff @(posedge clk) begin
     if (term_step.active) begin
       box_step <= term_step;
-      if (term_step.first) begin
-        box_sum <= term_sum[11:0];
-        box_best <= term_best;
-        box_bin <= term_best_bin;
-      end else begin
-        box_sum <= box_sum + term_sum[11:0];
-        if (term_best > box_best) begin
-          box_best <= term_best;
-          box_bin <= term_best_bin;
+    end
+  end
+
+  logic [11:0] box_sum [2];
+  logic [11:0] box_best [2];
+  logic [9:0]  box_bin [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_box
+    logic [31:0]       box_word;
+    logic [8:0]        box_addr;
+    logic [4:0]        box_x;
+    logic              box_use;
+    logic signed [5:0] box_offset_lo;
+    logic signed [5:0] box_offset_hi;
+    logic [11:0]       box_lo;
+    logic [11:0]       box_hi;
+    logic [12:0]       box_term_sum;
+    logic [11:0]       box_term_best;
+    logic [9:0]        box_term_bin;
+
+    assign box_word = (b == 0) ? rd_data0 : rd_data1;
+    assign box_addr = (b == 0) ? data_addr0[1] : data_addr1[1];
+    assign box_x = (b == 0) ? step_track2.centre_x0 : step_track2.centre_x1;
+    assign box_use = data_valid[1] & step_track2.active & ((b == 0) ? step_track2.use0 : step_track2.use1);
+    assign box_offset_lo = $signed({1'b0, box_addr[3:0], 1'b0}) - $signed({1'b0, box_x});
+    assign box_offset_hi = $signed({1'b0, box_addr[3:0], 1'b1}) - $signed({1'b0, box_x});
+    assign box_lo = (box_use & (box_offset_lo >= -6'sd1) & (box_offset_lo <= 6'sd1)) ? box_word[11:0] : 12'd0;
+    assign box_hi = (box_use & (box_offset_hi >= -6'sd1) & (box_offset_hi <= 6'sd1)) ? box_word[27:16] : 12'd0;
+
+    // register the word's share
+    always_ff @(posedge clk) begin
+      box_term_sum <= {1'b0, box_lo} + {1'b0, box_hi};
+      box_term_best <= (box_hi > box_lo) ? box_hi : box_lo;
+      box_term_bin <= {box_addr, box_hi > box_lo};
+    end
+
+    always_ff @(posedge clk) begin
+      if (term_step.active) begin
+        if (term_step.first) begin
+          box_sum[b] <= box_term_sum[11:0];
+          box_best[b] <= box_term_best;
+          box_bin[b] <= box_term_bin;
+        end else begin
+          box_sum[b] <= box_sum[b] + box_term_sum[11:0];
+          if (box_term_best > box_best[b]) begin
+            box_best[b] <= box_term_best;
+            box_bin[b] <= box_term_bin;
+          end
         end
       end
     end
   end
 
   // take a box with at least half the starting peak's count
-  // A basis candidate must also be shorter than the peak and than any candidate already taken.
-  logic [6:0] shortest0;
-  logic [6:0] shortest1;
-  logic       box_half0;
-  logic       box_half1;
-  logic       box_take0;
-  logic       box_take1;
+  // A basis candidate must also be shorter than the round's peak and than any candidate already taken in
+  // the round, by its squared length in 1/64 square pixel.
+  logic [16:0] shortest0;
+  logic [16:0] shortest1;
+  logic        box_half0;
+  logic        box_half1;
+  logic        box_take0;
+  logic        box_take1;
 
-  assign box_half0 = {4'd0, box_sum, 1'b0} >= {1'b0, scan_count0};
-  assign box_half1 = {4'd0, box_sum, 1'b0} >= {1'b0, scan_count1};
-  assign box_take0 = box_done & box_step.fits & ~box_step.bank & box_half0
-                   & (~box_step.basis | (box_step.length < shortest0));
-  assign box_take1 = box_done & box_step.fits & box_step.bank & box_half1
-                   & (~box_step.basis | (box_step.length < shortest1));
-  assign box_busy = step_track[0].active | step_track[1].active | step_track[2].active | term_step.active | box_done;
+  assign box_half0 = {4'd0, box_sum[0], 1'b0} >= {1'b0, scan_count0};
+  assign box_half1 = {4'd0, box_sum[1], 1'b0} >= {1'b0, scan_count1};
+  assign box_take0 = box_done & box_step.fits0 & box_half0 & (~box_step.basis | (box_step.length0 < shortest0));
+  assign box_take1 = box_done & box_step.fits1 & box_half1 & (~box_step.basis | (box_step.length1 < shortest1));
+  assign box_busy = step_track0.active | step_track1.active | step_track2.active | term_step.active | box_done;
   assign part_over = (state == PART_WAIT) & ~box_busy;
+  assign round_over = (state == BASIS_WAIT) & ~box_busy & ~basis_round;
 
   always_ff @(posedge clk) begin
-    if (part_over) begin
-      shortest0 <= 7'(peak_bin0[4:0]) + (peak_bin0[9] ? 7'(peak_bin0[8:5]) : 7'(5'd16 - peak_bin0[9:5]));
-      shortest1 <= 7'(peak_bin1[4:0]) + (peak_bin1[9] ? 7'(peak_bin1[8:5]) : 7'(5'd16 - peak_bin1[9:5]));
-    end else if (box_take0) begin
-      shortest0 <= box_step.length;
-    end else if (box_take1) begin
-      shortest1 <= box_step.length;
+    if ((state == BASIS_LOAD) & (load_step == 2'd3)) begin
+      shortest0 <= candidate_length[0];
+      shortest1 <= candidate_length[1];
+    end else begin
+      if (box_take0) begin
+        shortest0 <= box_step.length0;
+      end
+      if (box_take1) begin
+        shortest1 <= box_step.length1;
+      end
     end
   end
 
@@ -433,10 +586,10 @@ module dcr_peak (
       peak_bin0 <= 10'd0;
       peak_count0 <= 16'd0;
     end else if (box_take0) begin
-      peak_bin0 <= box_bin;
-      peak_count0 <= {4'd0, box_best};
+      peak_bin0 <= box_bin[0];
+      peak_count0 <= {4'd0, box_best[0]};
     end else begin
-      peak_bin0 <= {data_addr[1], odd0};
+      peak_bin0 <= {data_addr0[1], odd0};
       peak_count0 <= odd0 ? rd_data0[31:16] : rd_data0[15:0];
     end
   end
@@ -449,10 +602,10 @@ module dcr_peak (
       peak_bin1 <= 10'd0;
       peak_count1 <= 16'd0;
     end else if (box_take1) begin
-      peak_bin1 <= box_bin;
-      peak_count1 <= {4'd0, box_best};
+      peak_bin1 <= box_bin[1];
+      peak_count1 <= {4'd0, box_best[1]};
     end else begin
-      peak_bin1 <= {data_addr[1], odd1};
+      peak_bin1 <= {data_addr1[1], odd1};
       peak_count1 <= odd1 ? rd_data1[31:16] : rd_data1[15:0];
     end
   end
@@ -553,9 +706,10 @@ module dcr_peak (
       bank <= 1'b0;
       scan_addr <= 9'd0;
       neighbour_step <= 3'd0;
-      part_bank <= 1'b0;
       part_k <= 3'd2;
-      basis_index <= 3'd0;
+      basis_index <= 4'd0;
+      basis_round <= 1'b0;
+      load_step <= 2'd0;
       divide_wait <= 1'b0;
       peak_valid <= 1'b0;
       peak_done <= 1'b0;
@@ -584,7 +738,7 @@ module dcr_peak (
         end
 
         SCAN_WAIT: begin
-          if (scanning && (data_addr[1] == 9'd511)) begin
+          if (scanning && (data_addr0[1] == 9'd511)) begin
             state <= FOUND;
             peak_valid <= ~coarse;
           end
@@ -593,9 +747,10 @@ module dcr_peak (
         // Pass 1 writes its peak registers once, after the candidates, or here when it fails.
         FOUND: begin
           neighbour_step <= 3'd0;
-          part_bank <= 1'b0;
           part_k <= 3'd2;
-          basis_index <= 3'd0;
+          basis_index <= 4'd0;
+          basis_round <= 1'b0;
+          load_step <= 2'd0;
           if (peak_count0 == 16'd0 || peak_count1 == 16'd0) begin
             state <= IDLE;
             peak_valid <= coarse;
@@ -611,27 +766,34 @@ module dcr_peak (
         PART: begin
           neighbour_step <= (neighbour_step == 3'd5) ? 3'd0 : neighbour_step + 3'd1;
           if (neighbour_step == 3'd5) begin
-            part_k <= (part_k == 3'd7) ? 3'd2 : part_k + 3'd1;
+            part_k <= part_k + 3'd1;
             if (part_k == 3'd7) begin
-              part_bank <= 1'b1;
-              if (part_bank) begin
-                state <= PART_WAIT;
-              end
+              state <= PART_WAIT;
             end
           end
         end
 
         PART_WAIT: begin
           if (part_over) begin
+            state <= BASIS_LOAD;
+            load_step <= 2'd0;
+          end
+        end
+
+        BASIS_LOAD: begin
+          load_step <= load_step + 2'd1;
+          if (load_step == 2'd3) begin
             state <= BASIS;
+            neighbour_step <= 3'd0;
+            basis_index <= 4'd0;
           end
         end
 
         BASIS: begin
           neighbour_step <= (neighbour_step == 3'd5) ? 3'd0 : neighbour_step + 3'd1;
           if (neighbour_step == 3'd5) begin
-            basis_index <= basis_index + 3'd1;
-            if (basis_index == 3'd7) begin
+            basis_index <= basis_index + 4'd1;
+            if (basis_index == (basis_round ? 4'd3 : 4'd7)) begin
               state <= BASIS_WAIT;
             end
           end
@@ -639,8 +801,14 @@ module dcr_peak (
 
         BASIS_WAIT: begin
           if (!box_busy) begin
-            state <= NEIGHBOUR;
-            peak_valid <= 1'b1;
+            if (basis_round) begin
+              state <= NEIGHBOUR;
+              peak_valid <= 1'b1;
+            end else begin
+              state <= BASIS_LOAD;
+              basis_round <= 1'b1;
+              load_step <= 2'd0;
+            end
           end
         end
 

@@ -358,7 +358,8 @@ module dcr_top
   );
 
   logic        peak_rd_en;
-  logic [8:0]  peak_rd_addr;
+  logic [8:0]  peak_rd_addr0;
+  logic [8:0]  peak_rd_addr1;
   logic        samp_rd_en;
   logic [8:0]  samp_rd_addr;
   logic        hist0_rd_en;
@@ -377,7 +378,7 @@ module dcr_top
 
   // peak scan and sampler share bank 0's read port in turn
   assign hist0_rd_en = peak_rd_en | samp_rd_en;
-  assign hist0_rd_addr = peak_rd_en ? peak_rd_addr : samp_rd_addr;
+  assign hist0_rd_addr = peak_rd_en ? peak_rd_addr0 : samp_rd_addr;
 
   dcr_hist_bank u_hist0 (
     .clk              (clk),
@@ -411,7 +412,7 @@ module dcr_top
     .set_addr         (9'd0),
     .set_bit          (5'd0),
     .rd_en            (peak_rd_en),
-    .rd_addr          (peak_rd_addr),
+    .rd_addr          (peak_rd_addr1),
     .rd_data          (hist1_rd_data),
     .idle             (hist1_idle),
     .strong_count     (strong1_count)
@@ -456,7 +457,8 @@ module dcr_top
     .peak_start   (peak_start),
     .dec_pass     (dec_pass),
     .rd_en        (peak_rd_en),
-    .rd_addr      (peak_rd_addr),
+    .rd_addr0     (peak_rd_addr0),
+    .rd_addr1     (peak_rd_addr1),
     .rd_data0     (hist0_rd_data),
     .rd_data1     (hist1_rd_data),
     .peak_bin0    (peak_bin0),

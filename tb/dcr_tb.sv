@@ -1133,10 +1133,10 @@ module dcr_tb;
 
   // several code cases, then the peak registers polled through decodes
   task automatic test_codes();
-    string names [10];
+    string names [12];
     bit ok;
     names = '{"codes_n16", "codes_n10", "codes_n12", "codes_n4", "codes_n7", "quarter", "rowvote", "double10",
-              "double7", "turned"};
+              "double7", "turned", "angled", "angled10"};
     res_percent = 80;
     gap_percent = 3;
     foreach (names[i]) begin
@@ -1151,10 +1151,10 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [13];
+    string names [15];
     bit ok;
     names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "diagonal", "difference",
-              "flat_det", "empty"};
+              "thirds", "steep", "flat_det", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin

@@ -583,15 +583,15 @@ def row_bins(frame, result):
 
 # decode again with a rule of pass 1 switched off
 def decode_with(frame, settings, parts, basis):
-    saved = (model.SUBMULTIPLES, model.BASIS_CANDIDATES)
+    saved = (model.SUBMULTIPLES, model.BASIS_ROUNDS)
     if not parts:
         model.SUBMULTIPLES = range(0)
     if not basis:
-        model.BASIS_CANDIDATES = 0
+        model.BASIS_ROUNDS = ()
     try:
         return model.decode(model.detect(frame.pixels, settings), settings, "A")
     finally:
-        model.SUBMULTIPLES, model.BASIS_CANDIDATES = saved
+        model.SUBMULTIPLES, model.BASIS_ROUNDS = saved
 
 
 def pass1_peaks(result):
@@ -631,9 +631,12 @@ def case_double7():
                        "the codes of double10 at 7 px under the reset VOTE_RANGE, 14 px in range")
 
 
-# Names the basis candidate that each bank's pass-1 peak moved to, and checks that the frame decodes
-# only with the basis rule.
-BASIS_NAMES = ("P - Q", "P + Q", "(P + Q) / 2", "(P - Q) / 2")
+# Names the basis candidates that moved each bank's pass-1 peak, and checks that the frame decodes only
+# with the basis rounds.
+def basis_name(candidate):
+    i, j, n = candidate
+    text = "%sP %s %sQ" % ("" if i == 1 else "%d " % i, "+" if j > 0 else "-", "" if abs(j) == 1 else "%d " % abs(j))
+    return text if n == 1 else "(%s) / %d" % (text, n)
 
 
 def basis_moves(frame, result, settings):
@@ -641,30 +644,16 @@ def basis_moves(frame, result, settings):
         raise SystemExit("%s does not decode" % frame.note)
     plain = decode_with(frame, settings, parts=True, basis=False)
     if plain["status"] == model.STATUS_DECODED:
-        raise SystemExit("%s decodes without the basis rule" % frame.note)
-
-    # find the last candidate taken by trying the candidates one more at a time
+        raise SystemExit("%s decodes without the basis rounds" % frame.note)
     banks = result["passes"][0]["banks"]
-    final = result["passes"][0]["peaks"]
     start = plain["passes"][0]["peaks"]
-    moves = []
-    saved = model.BASIS_CANDIDATES
-    try:
-        for number in (0, 1):
-            if final[number] == start[number]:
-                continue
-            for taken in range(1, len(BASIS_NAMES) + 1):
-                model.BASIS_CANDIDATES = taken
-                if model.basis_peaks(banks, start)[number] == final[number]:
-                    break
-            moves.append("bank %d %s to %s by %s" % (
-                number, model.bin_vector(number, start[number][0]), model.bin_vector(number, final[number][0]),
-                BASIS_NAMES[taken - 1]))
-    finally:
-        model.BASIS_CANDIDATES = saved
-    if not moves:
-        raise SystemExit("%s: the basis rule moves no pass 1 peak" % frame.note)
-    return "pass 1 peaks %s, %s and status %d without the basis rule, %s" % (
+    trace = []
+    if model.basis_peaks(banks, start, trace) != result["passes"][0]["peaks"]:
+        raise SystemExit("%s: the basis rounds do not give the decode's peaks" % frame.note)
+    if not trace:
+        raise SystemExit("%s: the basis rounds move no pass 1 peak" % frame.note)
+    moves = ["round %d bank %d by %s" % (r + 1, number, basis_name(c)) for r, number, c in trace]
+    return "pass 1 peaks %s, %s and status %d without the basis rounds, %s" % (
         pass1_peaks(result), pass1_peaks(plain), plain["status"], ", ".join(moves))
 
 
@@ -685,6 +674,37 @@ def case_turned():
         frame.note += " sigma %.1f" % sigma
         case.frames.append(frame)
     return case
+
+
+def angled_case(name, vote_word, purpose, draws):
+    settings = dict(model.RESET_SETTINGS, VOTE_RANGE=vote_word)
+    case = Case(name, settings)
+    case.must_decode = True
+    case.purpose = purpose
+    case.report = lambda frame, result: basis_moves(frame, result, settings)
+    for seed, pitch, angle, sigma in draws:
+        look = dict(HIGH, sigma=sigma)
+        frame = code_frame(seed, 16, pitch, angle, seed % 8, look)
+        frame.note += " sigma %.1f" % sigma
+        case.frames.append(frame)
+    return case
+
+
+# Of 40 seeds from each draw's start (2500, 2600, 2800 or 2900), 2 to 10 give a code that reads with the
+# basis rounds but not with a single step to P + Q, P - Q or their halves by |dx| + |dy| of the bins,
+# which ends in status size. The seeds below are among them. At 10 px, 34 and 40 of 40 seeds from 2950
+# do so.
+def case_angled():
+    return angled_case("angled", model.RESET_SETTINGS["VOTE_RANGE"],
+                       "16 x 16 codes turned 12 to 38 degrees whose pass-1 peaks span a multiple of the code's cell",
+                       ((2500, 6.0, 12.0, 0.8), (2506, 6.5, -17.0, 0.7), (2603, 7.0, -24.0, 0.8),
+                        (2504, 7.0, 31.0, 0.8), (2806, 6.0, -37.5, 0.7), (2902, 9.0, 38.0, 0.8)))
+
+
+def case_angled10():
+    return angled_case("angled10", vote_range(30, 90),
+                       "16 x 16 codes at 10 px turned 37.5 and 38.5 degrees with 20 px displacements in range",
+                       ((2950, 10.0, 37.5, 0.6), (2951, 10.0, -38.5, 0.7)))
 
 
 # White frame with black pixels, each a dot of its own unless a centre is given
@@ -796,6 +816,69 @@ def case_difference():
               (14, 29), (35, 26), (42, 25), (22, 35), (29, 34), (36, 33), (43, 32), (9, 44), (16, 43))
     return basis_case("difference", 13, 49, points, "6 x 6 code turned 8 degrees whose bank 1 peaks on b - a",
                       "19 black pixels")
+
+
+def case_thirds():
+    # A 6 x 6 code with a = (7, 3) and b = (-3, 7) px, whose banks peak on 2a - b and a + b.
+    points = ((33, 10), (47, 16), (30, 17), (37, 20), (44, 23), (51, 26), (13, 18), (34, 27), (41, 30), (48, 33),
+              (17, 28), (24, 31), (38, 37), (45, 40), (21, 38), (28, 41), (42, 47), (4, 39), (11, 42), (25, 48),
+              (39, 54))
+    return basis_case("thirds", 15, 59, points,
+                      "6 x 6 code turned 23 degrees whose pass-1 peaks lie on 2a - b and a + b", "21 black pixels")
+
+
+# Names the sums and differences of the pass-1 peaks that are shorter than a bank's peak by |dx| + |dy|
+# of the bins and whose boxes are taken, but that the basis rounds leave out as longer.
+def kept_peaks(frame, result, settings):
+    if result["status"] != model.STATUS_DECODED:
+        raise SystemExit("%s does not decode" % frame.note)
+    banks = result["passes"][0]["banks"]
+    peaks = result["passes"][0]["peaks"]
+    start = decode_with(frame, settings, parts=True, basis=False)["passes"][0]["peaks"]
+    trace = []
+    model.basis_peaks(banks, start, trace)
+    if trace or start != peaks:
+        raise SystemExit("%s: the basis rounds move a pass 1 peak" % frame.note)
+    refused = []
+    for number in (0, 1):
+        p = model.bin_vector(number, peaks[number][0])
+        q = model.bin_vector(1 - number, peaks[1 - number][0])
+        for sign, name in ((1, "P + Q"), (-1, "P - Q")):
+            vector = (p[0] + sign * q[0], p[1] + sign * q[1])
+            candidate, _ = model.candidate_bin(number, (8 * vector[0], 8 * vector[1]))
+            if candidate is None or abs(vector[0]) + abs(vector[1]) >= abs(p[0]) + abs(p[1]):
+                continue
+            if 2 * model.candidate_box(banks[number], candidate)[2] >= peaks[number][1]:
+                refused.append("bank %d %s (%d, %d) px against P (%d, %d) px" % (number, name, *vector, *p))
+    if not refused:
+        raise SystemExit("%s: no sum or difference is shorter by |dx| + |dy|" % frame.note)
+    return "pass 1 peaks %s kept, basis rounds leave out %s" % (pass1_peaks(result), ", ".join(refused))
+
+
+def case_steep():
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": model.RESET_SETTINGS["VOTE_RANGE"], "CODE_SIZE": 6}
+    case = Case("steep", settings)
+    case.purpose = "6 x 6 code turned 39.9 degrees whose a + b is shorter than b by ``|dx| + |dy|``"
+    case.report = lambda frame, result: kept_peaks(frame, result, settings)
+
+    # Gray neighbours move each dot's centre off its black pixel.
+    values = ((32, 9, 0), (31, 9, 180), (32, 8, 40), (37, 13, 0), (42, 18, 0), (43, 18, 180), (42, 17, 40),
+              (53, 26, 0), (53, 27, 200), (22, 9, 0), (21, 9, 200), (22, 10, 200), (33, 18, 0), (32, 18, 40),
+              (33, 19, 180), (38, 23, 0), (38, 22, 200), (43, 27, 0), (44, 27, 200), (43, 28, 200), (49, 32, 0),
+              (48, 32, 40), (49, 31, 180), (28, 24, 0), (28, 23, 100), (34, 28, 0), (33, 28, 100), (39, 33, 0),
+              (38, 33, 180), (39, 32, 40), (44, 37, 0), (18, 25, 0), (19, 25, 180), (18, 24, 40), (24, 29, 0),
+              (23, 29, 100), (14, 30, 0), (13, 30, 200), (14, 29, 200), (19, 34, 0), (20, 34, 200), (19, 35, 200),
+              (25, 39, 0), (24, 39, 40), (25, 38, 180), (30, 43, 0), (29, 43, 200), (30, 44, 200), (4, 31, 0),
+              (4, 30, 200), (9, 35, 0), (10, 35, 200), (9, 36, 200), (15, 40, 0), (14, 40, 200), (15, 39, 200),
+              (25, 49, 0), (26, 49, 180), (25, 48, 40))
+    frame = dark_pixels(15, 59, [(x, y) for x, y, value in values if value == 0])
+    for x, y, value in values:
+        frame.pixels[y][x] = value
+    black = sum(1 for _, _, value in values if value == 0)
+    frame.note = "%d black and %d gray pixels" % (black, len(values) - black)
+    case.frames.append(frame)
+    return case
 
 
 def widest_m(frame, result):
@@ -1066,6 +1149,10 @@ def all_cases():
         case_part_late(),
         case_diagonal(),
         case_difference(),
+        case_thirds(),
+        case_steep(),
+        case_angled(),
+        case_angled10(),
     ]
 
 
