@@ -138,7 +138,7 @@ address  name               type  fields                                        
 
 Addresses 0x13 to 0x1f are unused.
 
-The peak, vector and strong-vote registers are cleared when a decode starts. Pass 1 writes its peak registers once, when its whole peak search has ended, with the part bins and basis candidates after the scan (specification, section Peak and vector), so they read 0 until then. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 write their peak registers when their scans end. Each pass writes its vectors and strong votes when its means are done. A decode that ends early leaves the registers of later passes at 0. ``LIST`` changes when a list is handed over. ``LAST_HEADER``, ``FRAMES`` and ``DECODE_CYCLES`` change when a record's last word is accepted.
+The peak, vector and strong-vote registers are cleared when a decode starts. Pass 1 writes its peak registers once, when its whole peak search has ended, with the part bins and basis rounds after the scan (specification, section Peak and vector), so they read 0 until then. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 write their peak registers when their scans end. Each pass writes its vectors and strong votes when its means are done. A decode that ends early leaves the registers of later passes at 0. ``LIST`` changes when a list is handed over. ``LAST_HEADER``, ``FRAMES`` and ``DECODE_CYCLES`` change when a record's last word is accepted.
 
 Bit 2 of ``STATUS`` reads 0 in revision A.
 

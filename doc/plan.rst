@@ -105,12 +105,21 @@ After the votes, each bank is read in bin order and its peak is the first bin wi
 
 In pass 1 the scanned peak need not be a vector of the code. A range that admits twice the pitch gives the vector and its double about the same count, because a dot's first two qualified pairs along a column are as often one pitch long as two. A range that admits the diagonals gives them as many votes as the vectors, and the reset ``VOTE_RANGE`` (6 to 18 px) admits the diagonals of codes up to about 9 px pitch. In an upright code the diagonals ``(p, p)`` and ``(p, -p)`` vote in bank 0. In a code turned by a few degrees, ``b - a`` or ``a + b`` falls in bank 1, or ``a - b`` or ``a + b`` in bank 0.
 
-So in pass 1, with both peak counts above 0, the search goes on through candidate bins. A candidate's box is its bin and those of its eight neighbours that lie inside the 32 by 32 bins. The box is taken where twice the sum of its counts is at least the peak count that it is tested against, and the peak then moves to the highest bin of the box (the first in bin order on a tie), with that bin's count. The whole box is tested because quantization splits a vector's votes over two bins. The search has two steps:
+So in pass 1, with both peak counts above 0, the search goes on through candidate bins. A candidate's box is its bin and those of its eight neighbours that lie inside the 32 by 32 bins. The box is taken where twice the sum of its counts is at least the peak count that it is tested against, and the peak then moves to the highest bin of the box (the first in bin order on a tie), with that bin's count. The whole box is tested because quantization splits a vector's votes over two bins. Both banks are searched side by side, each through its own candidates, in two steps:
 
 #. Part bins. Each bank's scanned peak ``(px, py)`` with count ``c`` is tested against the bins ``(px // k, (py - 16) // k + 16)`` (floor division) for ``k`` from 2 to 7, each box against ``c``. Of the boxes that are taken, that of the largest ``k`` moves the peak. Such a bin holds the votes of the displacement divided by ``k``, which a code's lattice only fills where the peak is a multiple of its vector.
-#. Basis candidates. A bin ``(x, y)`` is the displacement ``(x, y - 16)`` in pixels in bank 0 and ``(y - 16, x)`` in bank 1. With ``P`` the bank's peak after step 1 and ``Q`` the other bank's, each bank tries ``P - Q``, ``P + Q``, ``(P + Q) >> 1`` and ``(P - Q) >> 1``, by component and in that order. A candidate is brought into the bank's half as in step 3 of the vote pass (negated where ``dx < 0`` in bank 0 and where ``dy < 0`` in bank 1, with primary ``dp`` and secondary ``ds``), and counts only where ``1 <= dp <= 31``, ``-16 <= ds <= 15`` and ``|ds| <= dp``. Its ``|dx| + |dy|`` must also be less than that of ``P`` and of every candidate that the bank has already taken, and its box is tested against the bank's peak count after step 1. Both banks start from the peaks of step 1. The halves give the vectors from a pair of diagonal peaks, ``a - b`` and ``a + b``.
+#. Basis rounds. A peak bin ``(x, y)`` stands for its centre, the displacement ``(8x + 3, 8(y - 16) + 3)`` in 1/8 pixel in bank 0 and ``(8(y - 16) + 3, 8x + 3)`` in bank 1. There are two rounds. In each, ``P`` is the bank's peak and ``Q`` the other bank's, both as they stand at the start of the round, and each bank tries the candidates ``(i P + j Q) / n`` of the table below in order, by component with floor division. A candidate is brought into the bank's half as in step 3 of the vote pass (negated where ``dx < 0`` in bank 0 and where ``dy < 0`` in bank 1, with primary ``dp`` and secondary ``ds``), and its bin is ``(dp >> 3, (ds >> 3) + 16)``. It counts only where ``1 <= dp >> 3 <= 31``, ``-16 <= ds >> 3 <= 15`` and ``|ds >> 3| <= dp >> 3``, and where ``dp^2 + ds^2`` is less than the squared length of ``P`` and of every candidate that the bank has already taken in the round. Its box is tested against the bank's peak count after step 1.
 
-``PEAK_BIN1`` and ``PEAK_COUNT1`` are written once, when the whole search of pass 1 (scan, part bins and basis candidates) has ended, and the vector of pass 1 is taken around the final peak. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 test no candidates, because their windows reach 4 pixels from the last vector and a multiple, sum or difference of the vectors lies at least one pitch away. They write their peak registers when their scans end.
+===========  ==========================================================================================
+round        candidates, in order
+===========  ==========================================================================================
+1            ``P - Q``, ``P + Q``, ``(P + Q) / 2``, ``(P - Q) / 2``, ``(P + Q) / 3``, ``(P - Q) / 3``, ``(2P + Q) / 5``, ``(2P - Q) / 5``
+2            ``P - Q``, ``P + Q``, ``(P + Q) / 2``, ``(P - Q) / 2``
+===========  ==========================================================================================
+
+The two peaks are lattice vectors of the code, and they span a lattice whose cell is 1, 2, 3 or 5 times the code's. A pair of diagonals such as ``a - b`` and ``a + b`` gives the vectors by its halves, and a pair such as ``2a - b`` and ``a + b``, which a code turned by 10 to 35 degrees often gives, by its thirds (``a = (P + Q) / 3``). Where the first round moves one bank to a vector of the code, the second round takes the other bank to the other vector by a sum or difference. Lengths are compared in Euclidean measure from the bins' centres. Every other lattice vector is at least 1.41 times as long as the code's vectors, while a bin's centre lies less than 0.54 pixel from the votes that it holds, so a vector of the code is never replaced by a longer lattice vector such as ``a + b`` near 45 degrees.
+
+``PEAK_BIN1`` and ``PEAK_COUNT1`` are written once, when the whole search of pass 1 (scan, part bins and basis rounds) has ended, and the vector of pass 1 is taken around the final peak. A pass 1 that ends with a peak count of 0 writes them when its scan ends. Passes 2 and 3 test no candidates, because their windows reach 4 pixels from the last vector and a multiple, sum or difference of the vectors lies at least one pitch away. They write their peak registers when their scans end.
 
 The vector of the bank is the count-weighted mean of the values of the peak bin and its eight neighbours (those inside the 32 by 32 bins), in 1/64 pixel:
 
@@ -143,19 +152,25 @@ random     16      3          1.2 to 1.5  220 of 400       0
 random     8       3          1.2 to 1.5  345 of 400       0
 =========  ======  =========  ==========  ===============  ==============
 
-With the pass-1 candidates, a range that also admits multiples or diagonals of the vectors, as the reset ``VOTE_RANGE`` does for codes of 6 to 9 px, still reads 16 by 16 codes with a spread of 0.6 to 0.8 px. The reference model gives these rates (``python3 tests/peak_trials.py``) on frames drawn in the same way, with three passes and a spread of 0.8 px where none is given, for the scanned peak alone, the part bins alone and both steps. The turned codes are turned by up to 10 degrees either way. No decode carries wrong bits, and the codes that both steps miss end with status ``size`` or ``orientation``.
+With the pass-1 search, a range that also admits multiples, sums or differences of the vectors, as the reset ``VOTE_RANGE`` does for codes of 6 to 9 px, reads 16 by 16 codes with a spread of 0.6 to 0.8 px about as well as a range of the neighbours alone. The reference model gives these rates (``python3 tests/peak_trials.py``) on frames drawn in the same way, with three passes and a spread of 0.8 px for the upright codes and 0.6 to 0.8 px for the turned ones, turned either way. The columns give the scanned peak alone, the part bins alone, both steps, and both steps under a ``VOTE_RANGE`` of 0.8 to 1.4 pitches, which admits the neighbours alone. One decode in the last column (10 px, 40 to 45 degrees) carries wrong bits and no other does. Most codes that both steps miss are turned by 40 to 45 degrees, where both vectors lie close to the banks' boundary, and they end with status ``size``, ``orientation`` or ``no lattice``.
 
-=======================================  ======================  =====  ============  =========  ==========
-code                                     ``VOTE_RANGE``, 1/4 px  codes  scanned peak  part bins  both steps
-=======================================  ======================  =====  ============  =========  ==========
-upright, 10 px, half the sites dark      30 to 90                300    205           296        300
-upright, 10 px, half the sites dark      30 to 84                300    205           296        300
-upright, 7 px, half the sites dark       24 to 72 (reset)        300    197           293        299
-upright, 7 px, 30 to 45% of sites dark   24 to 72 (reset)        300    138           266        296
-turned, 6 to 7 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    162           252        398
-turned, 7 to 8 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    148           235        399
-turned, 8 to 9 px, spread 0.6 to 0.8 px  24 to 72 (reset)        400    173           208        400
-=======================================  ======================  =====  ============  =========  ==========
+======================================  ======================  =====  ============  =========  ==========  =================
+code                                    ``VOTE_RANGE``, 1/4 px  codes  scanned peak  part bins  both steps  neighbours' range
+======================================  ======================  =====  ============  =========  ==========  =================
+upright, 10 px, half the sites dark     30 to 90                300    205           296        300         300
+upright, 10 px, half the sites dark     30 to 84                300    205           296        300         300
+upright, 7 px, half the sites dark      24 to 72 (reset)        300    197           293        299         299
+upright, 7 px, 30 to 45% of sites dark  24 to 72 (reset)        300    135           267        297         297
+turned 0 to 10 degrees, 6 to 9 px       24 to 72 (reset)        1,000  393           572        997         997
+turned 10 to 20 degrees, 6 to 9 px      24 to 72 (reset)        1,000  409           469        999         999
+turned 20 to 30 degrees, 6 to 9 px      24 to 72 (reset)        1,000  328           333        996         996
+turned 30 to 35 degrees, 6 to 9 px      24 to 72 (reset)        1,000  287           287        1,000       999
+turned 35 to 40 degrees, 6 to 9 px      24 to 72 (reset)        1,000  296           302        998         989
+turned 40 to 45 degrees, 6 to 9 px      24 to 72 (reset)        1,000  226           231        845         783
+turned 30 to 35 degrees, 10 px          30 to 90                1,000  709           709        1,000       1,000
+turned 35 to 40 degrees, 10 px          30 to 90                1,000  333           333        1,000       991
+turned 40 to 45 degrees, 10 px          30 to 90                1,000  347           347        908         687
+======================================  ======================  =====  ============  =========  ==========  =================
 
 Lattice inverse
 ~~~~~~~~~~~~~~~
@@ -202,21 +217,23 @@ Decode schedule
 
 ``decode_cycles`` counts from the cycle after a frame's last beat is accepted to the cycle in which that frame's last result word is accepted, with ``res_ready`` held high and the decoder idle when the frame ends.
 
-==========================================  =====================  ========================
-step                                        cycles, 512 dots       worst case
-==========================================  =====================  ========================
-drain of the detector and FIFO              about 40               about 50
-clear of both banks, each pass              512                    512
-votes, each pass                            515 (one dot a cycle)  1,030 (two cycles a dot)
-peak scan, neighbours and means, each pass  about 600              about 600
-part bins and basis candidates, pass 1      about 132              about 132
-inverse, beside the site-map clear          512                    512
-transform and site map                      about 520              about 520
-sampling, orientation and result            about 320              about 320
-three passes in all                         about 6,470            about 7,960
-==========================================  =====================  ========================
+The worst case is a full list in which every dot but the first two has more than one qualified pair in a bank in each of three passes, and whose code still decodes, so that every step runs at its longest (dot 0 has no pair and dot 1 only one, so a pass takes at most 510 second vote cycles). The testbench's case ``slowest`` is such a list. The steps below were timed on the RTL of commit ``dc7c7f6`` for that case.
 
-A candidate of pass 1 takes six read cycles (three rows of two words), so the 12 part bins take 72 cycles and the 8 basis candidates 48, and the reads drain for about 6 cycles after each group. A dot takes a second vote cycle only where a bank has more than one qualified pair, which a clean code at its set range never gives. The worst case is the sum of the rows, 50 + 3 x (512 + 1,030 + 600) + 132 + 512 + 520 + 320 = 7,960 cycles, which stays under the 8,000 cycles of the requirements by 40.
+==========================================  ==================================================  =====
+step                                        cycles                                              total
+==========================================  ==================================================  =====
+drain of the detector and FIFO              31, with 15 dots in the FIFO (11 when it is empty)  31
+clear of both banks, each pass              514                                                 1,542
+votes, each pass                            512 + 510 second cycles + 13                        3,105
+peak scan, neighbours and means, each pass  516 + 2 x 31 + 3                                    1,743
+part bins and basis rounds, pass 1          42 + 92                                             134
+inverse, beside the site-map clear          514 (the inverse alone 213)                         514
+transform and site map                      534                                                 534
+sampling, orientation and result            300 + 10 for 9 words                                310
+three passes in all                                                                             7,913
+==========================================  ==================================================  =====
+
+The bench's ``workload`` run measures 7,913 cycles for ``slowest`` (``FIGURE decode_cycles``), 87 under the 8,000 cycles of the requirements, and 6,470 for the clean 512-dot lists of case ``workload``. The two banks read their candidate boxes side by side, six read cycles (three rows of two words) for each box, so the six part bins take 36 cycles, the first basis round 48 and the second 24, with 4 cycles to load each round's candidates and about 6 for the reads to drain after each group.
 
 Pipeline
 --------

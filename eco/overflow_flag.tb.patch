@@ -664,9 +664,9 @@
        "workload", "codes", "frames", "registers", "resets", "stalls", "dense", "hist", "smallest": ;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -24,6 +24,10 @@
- ``codes``                       ``codes_n16``, ``codes_n10``, ``codes_n12``, ``codes_n4``, ``codes_n7``, ``quarter``, ``rowvote``, ``double10``, ``double7``, ``turned``, ``angled``, ``angled10``                     decoded codes in all orientations, codes whose pass-1 peak is twice the pitch, turned codes whose pass-1 peaks lie on a sum or difference of their vectors or span two or three times their cell, the peak registers polled through decodes, with stray beats before each frame, a stray ``pix_sof`` inside some frames and settings rewritten during every other decode
- ``frames``                      ``framing``, ``wide``, ``tall``, ``limits``, ``far``, ``wrap``, ``wrap_edge``, ``parts``, ``part_late``, ``diagonal``, ``difference``, ``thirds``, ``steep``, ``flat_det``, ``empty``  frame shapes, framing rules, ``CONTROL`` 0 and ``CODE_SIZE`` 31, a lattice dot 522 px from dot 0, nearly parallel vectors whose inverse exceeds 18 bits, the two limits of ``m``, a pass-1 peak at 7 times its vector, part boxes judged against the scanned peak, pass-1 peaks on the diagonal, on b - a and on 2a - b with a + b, a code at 39.9 degrees whose b must not give way to a + b, vectors whose ``det`` of 2 overflows the reciprocal, frames without dots
+@@ -25,6 +25,10 @@
+ ``frames``                      ``framing``, ``wide``, ``tall``, ``limits``, ``far``, ``wrap``, ``wrap_edge``, ``parts``, ``part_late``, ``part_early``, ``diagonal``, ``difference``, ``thirds``, ``steep``,          frame shapes, framing rules, ``CONTROL`` 0 and ``CODE_SIZE`` 31, a lattice dot 522 px from dot 0, nearly parallel vectors whose inverse exceeds 18 bits, the two limits of ``m``, a pass-1 peak at 7 times its vector, part boxes judged against the scanned peak and read around it after the k = 2 box has moved the peak, pass-1 peaks on the diagonal, on b - a and on 2a - b with a + b, a code at 39.9 degrees whose b must not give way to a + b, vectors whose
+                                 ``flat_det``, ``empty``                                                                                                                                                                ``det`` of 2 overflows the reciprocal, frames without dots
  ``registers``                   blank frames of the testbench                                                                                                                                                          every address at reset, read-back of the settings, writes to read-only and unused addresses, the code-size limits, the wait for a busy list, ``STATUS`` bits, a setting written during a decode, a record held for 69,535 cycles
 +``overflow``                    frames of 512 drawn dots and lone dots after them                                                                                                                                      ``overflow_clear``, ``overflow_race`` and ``overflow_resets`` in turn
 +``overflow_clear``              frames of 512 drawn dots and lone dots after them                                                                                                                                      ``STATUS`` bit 2 at 0 with 512 dots and set by the 513th, read as 1 and then 0, kept through reads of other addresses, writes to ``STATUS``, further drops, a record, a frame and ``rst_reg_n``, and set by a drop during ``rst_reg_n``
@@ -675,7 +675,7 @@
  ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                                                                                                          each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
  ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                                                                                                          a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
  ``dense``                       ``dense`` twice, ``full``                                                                                                                                                              dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
-@@ -58,7 +62,7 @@
+@@ -63,7 +67,7 @@
  ``reg_ack`` is low during ``rst_reg_n``, and does not rise during ``rst_n``           every edge of both clocks
  ====================================================================================  =======================================
  
@@ -684,7 +684,7 @@
  
  Reset sweeps
  ------------
-@@ -77,6 +81,33 @@
+@@ -82,6 +86,33 @@
  
  The register side learns of ``rst_n`` through a two-flop synchronizer, so an acknowledge that was already crossing may still rise in the first cycles of ``rst_n``. The testbench allows that in the first six ``clk_reg`` cycles of the reset and classes such an access as acknowledged before the reset.
  

@@ -115,7 +115,7 @@
  
  Running it
  ----------
-@@ -27,7 +27,8 @@
+@@ -28,7 +28,8 @@
  ``resets``, ``resets +seed=2``  ``codes_n10``                                                                                                                                                                          each reset alone in mid-frame, mid-decode and mid-record, ``rst_n`` at five points of the drain after ``pix_eof``, each reset swept over every cycle of a register write and read, both resets together from random states
  ``stalls``, ``stalls +seed=3``  ``codes_n16``                                                                                                                                                                          a gap in ``pix_valid`` at every beat position of a line, random gaps, ``res_ready`` low 55% of the time
  ``dense``                       ``dense`` twice, ``full``                                                                                                                                                              dot FIFO back-pressure without gaps, then with random gaps, and lists of 511, 512, 513 and 600 dots
@@ -125,7 +125,7 @@
  ``smallest``                    ``smallest``                                                                                                                                                                           a 2 x 5 beat frame offered in the first cycle after reset, then tiny frames back to back
  ==============================  =====================================================================================================================================================================================  =======================================================================================================================================================================================================================================================================================================================================================================================================================================================================
  
-@@ -45,6 +46,8 @@
+@@ -50,6 +51,8 @@
  
  Each case folder also holds ``schedule.hex``, the decode time of every frame by the schedule of the specification. The vote step there takes one cycle a dot, plus one for each dot that has more than one qualified pair in a bank, and the other steps take their listed cycles. ``DECODE_CYCLES`` of a frame run one at a time must lie within 150 cycles of that time plus the cycles in which the testbench held ``res_ready`` low during the decode. A streamed frame without back-pressure must not take more than the schedule, 100 cycles of drain and the same 150 cycles.
  

@@ -1118,11 +1118,13 @@ module dcr_tb;
   endtask
 
   // workload run
+  // The case slowest then times a full list in which every dot but the first two takes a second vote cycle.
   task automatic test_workload();
     bit ok;
     res_percent = 100;
     gap_percent = 0;
     run_case("workload", 1'b0, 1'b0, ok);
+    run_case("slowest", 1'b0, 1'b0, ok);
     if (decode_frames == 0) begin
       fail("workload: no frame ended with the decoder idle, so decode_cycles was not measured");
     end else begin
@@ -1151,10 +1153,10 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [15];
+    string names [16];
     bit ok;
-    names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "diagonal", "difference",
-              "thirds", "steep", "flat_det", "empty"};
+    names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "part_early", "diagonal",
+              "difference", "thirds", "steep", "flat_det", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin

@@ -457,6 +457,85 @@ def case_workload():
     return case
 
 
+# Each dark site of this code has a dark site on its left, or one above it with at most ten dark sites
+# between them in raster order, so that the site above stays within VOTE_DEPTH dots when every site
+# carries two dots.
+SLOWEST_GRID = (
+    "###########.....",
+    "#.#.#.##..#.....",
+    "###.####..###...",
+    "#.###.###.###...",
+    "##.##.#.#..####.",
+    "####..#.##..#.##",
+    "##.#..#####...##",
+    "##.####.##......",
+    "#..#..########..",
+    "#..###.##.#..###",
+    "####.#....#####.",
+    "##.#######...###",
+    ".###.###.##..##.",
+    "..##.#######.###",
+    "...##.##.###.###",
+    "...##.##.###..#.",
+)
+
+
+# Dot 0 has no pair and dot 1 only one, so a full list takes at most 510 second vote cycles a pass.
+def second_cycles(frame, result):
+    counts = [record["second_cycles"] for record in result["passes"]]
+    dots = len(result["points"])
+    if dots != model.LIST_DOTS or len(counts) != 3 or min(counts) < dots - 2:
+        raise SystemExit("slowest: %d dots, second vote cycles %s" % (dots, counts))
+    return "second vote cycles %s" % " ".join(str(count) for count in counts)
+
+
+def case_slowest():
+    # A range of 6 to 16 px leaves out the 3 px within a pair and takes (3, 13) px, the longest pair
+    # from the first row below the code to its last row.
+    settings = {"CONTROL": 3, "DETECT": detect_word(14, 60),
+                "VOTE_RANGE": vote_range(24, 64), "CODE_SIZE": 16}
+    case = Case("slowest", settings)
+    case.must_decode = True
+    case.purpose = "full list in which all dots but the first two take a second vote cycle in each of three passes"
+    case.report = second_cycles
+    rng = random.Random(3000)
+    grid = [[1 if mark == "#" else 0 for mark in row] for row in SLOWEST_GRID]
+
+    # pair each dark site with a dot 3 px right of it, 0.3 site off the lattice
+    # Both dots of the site on the left, or of the site above, then lie within 3 px of a or b from
+    # either dot of the site, inside the vote window of every pass.
+    spots = []
+    for r in range(16):
+        for c in range(16):
+            if grid[r][c]:
+                spots += [spot(rng, 6.0 + 10 * c + dx, 6.0 + 10 * r, HIGH) for dx in (0.0, 3.0)]
+    code_dots = len(spots)
+
+    # add rows of pairs from 1.3 sites below the code, the first pair under a dark site of its last row
+    left = 6.0 + 10 * grid[15].index(1)
+    y = 6.0 + 10 * 15 + 13
+    for width in (11, 11, 11, 11, 11, 8):
+        spots += [spot(rng, left + 10 * c + dx, y, HIGH) for c in range(width) for dx in (0.0, 3.0)]
+        y += 10
+
+    # fill the list with dots 3 px apart on the last tested line, ending on its last centre
+    # The third dot lies between two pairs above it, because the window of pass 2 starts above 6 px.
+    # The rows above leave 72 dots here, a line at whose end the dot FIFO holds 15 entries.
+    steps = [0.0, 3.0, 6.625]
+    while len(spots) + len(steps) < model.LIST_DOTS:
+        steps.append(10.0 + 3 * (len(steps) - 3))
+    spots += [spot(rng, left + step, y, HIGH) for step in steps]
+    right = left + steps[-1]
+    beats = int(math.ceil((right + 3) / 4.0))
+    frame = move(Frame(beats, int(y) + 3, spots, HIGH, 3001), 4 * beats - 3 - right, 0.0)
+    frame.code = grid
+    frame.orientation = 0
+    frame.note = "%d code dots, %d in pairs below, %d on the last line" % (
+        code_dots, len(spots) - code_dots - len(steps), len(steps))
+    case.frames.append(frame)
+    return case
+
+
 def move(frame, dx, dy, beats=None, lines=None):
     frame.spots = [(x + dx, y + dy) + tuple(rest) for x, y, *rest in frame.spots]
     if beats:
@@ -776,6 +855,47 @@ def case_part_late():
     points += [(88, 4 + 31 * pair + step) for pair in range(8) for step in (0, 6)]
     points += [(128, 4 + 40 * pair + step) for pair in range(4) for step in (0, 4)]
     points += [(170 + 20 * k, 100) for k in range(3)]
+    frame = dark_pixels(56, 250, sorted(points, key=lambda point: (point[1], point[0])))
+    frame.note = "columns of dots and dot pairs"
+    case.frames.append(frame)
+    return case
+
+
+# Part boxes of bank 1 taken early and late. Every box must be read around the scanned peak, also after
+# the box of k = 2 has moved the peak.
+def early_parts(frame, result):
+    bank = result["passes"][0]["banks"][1]
+    peak_bin, count = model.find_peak(bank)
+    half = model.candidate_box(bank, (((peak_bin >> 5) - 16) // 2 + 16) * 32 + (peak_bin & 31) // 2)[0]
+    moved = []
+    for k in range(4, 8):
+        part = (((half >> 5) - 16) // k + 16) * 32 + (half & 31) // k
+        moved.append(model.candidate_box(bank, part)[2])
+    final = result["passes"][0]["peaks"][1]
+    if ((peak_bin, count) != (16 * 32 + 30, 16) or half != 16 * 32 + 15 or final != (16 * 32 + 5, 8)
+            or 2 * max(moved) >= count):
+        raise SystemExit("part_early: bank 1 scanned %d/%d, k = 2 bin %d, final %d/%d"
+                         % (peak_bin, count, half, *final))
+    return "pass 1 bank 1 scanned 30 px with %d votes, parts of 15 px for k = 4 to 7 hold %s, final bin %d with %d" % (
+        count, " ".join(str(total) for total in moved), final[0] & 31, final[1])
+
+
+def case_part_early():
+    settings = {"CONTROL": 1, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": vote_range(8, 120), "CODE_SIZE": 4}
+    case = Case("part_early", settings)
+    case.purpose = "bank 1 part boxes of k = 5 to 7 read around the scanned peak after the k = 2 box has moved it"
+    case.report = early_parts
+
+    # Two columns of dots 30 px apart give bank 1 16 votes at 30 px, eight pairs 15 px apart 8 votes at
+    # 15 px and eight pairs 5 px apart 8 votes at 5 px. The box of k = 2 takes the 15 px bin first, and
+    # the boxes of k = 5 to 7 then take the 5 px bin. The parts of 15 px for k = 4 to 7 lie at 2 and
+    # 3 px and hold no votes, so boxes read around the moved peak would leave it at 15 px. Pairs 46 and
+    # 36 px apart down a column share no pair in range. Three dots 20 px apart in a row fill bank 0.
+    points = [(x, 4 + 30 * row) for x in (8, 48) for row in range(9)]
+    points += [(x, 4 + 46 * pair + step) for x in (88, 128) for pair in range(4) for step in (0, 15)]
+    points += [(x, 4 + 36 * pair + step) for x in (168, 208) for pair in range(4) for step in (0, 5)]
+    points += [(100 + 20 * k, 220) for k in range(3)]
     frame = dark_pixels(56, 250, sorted(points, key=lambda point: (point[1], point[0])))
     frame.note = "columns of dots and dot pairs"
     case.frames.append(frame)
@@ -1128,6 +1248,7 @@ def all_cases():
         case_empty(),
         case_hist(),
         case_workload(),
+        case_slowest(),
         case_wide(),
         case_full(),
         case_dense(),
@@ -1153,6 +1274,7 @@ def all_cases():
         case_steep(),
         case_angled(),
         case_angled10(),
+        case_part_early(),
     ]
 
 

@@ -75,14 +75,14 @@ def sanity_92(text):
     return replace_all(text, r"(localparam logic \[4:0\] DRAIN_CYCLES = )5'd\d+;", r"\g<1>5'd6;", 1)
 
 
-# Mutant 101 holds dec_busy at 1 in the increment of dec_cycles
-def mutant_101(text):
+# Mutant 102 holds dec_busy at 1 in the increment of dec_cycles
+def mutant_102(text):
     text = replace_once(text, "if (dec_busy && (dec_cycles != 16'hffff))", "if (1'b1 && (dec_cycles != 16'hffff))")
     return rename(text, "dcr_seq")
 
 
 # The same term at 0, so the counter stops at 1
-def sanity_101(text):
+def sanity_102(text):
     text = replace_once(text, "if (dec_busy && (dec_cycles != 16'hffff))", "if (1'b0 && (dec_cycles != 16'hffff))")
     return rename(text, "dcr_seq")
 
@@ -100,8 +100,8 @@ VARIANTS = {
     "23": ("dcr_lane_tag.sv", mutant_23),
     "92": ("dcr_sampler.sv", mutant_92),
     "92-sanity": ("dcr_lattice.sv", sanity_92),
-    "101": ("dcr_seq.sv", mutant_101),
-    "101-sanity": ("dcr_seq.sv", sanity_101),
+    "102": ("dcr_seq.sv", mutant_102),
+    "102-sanity": ("dcr_seq.sv", sanity_102),
     "109": ("dcr_lattice.sv", mutant_109),
 }
 

@@ -39,12 +39,12 @@ pair power_up_23.svh "$R/dcr_lane_tag.sv" --top dcr_lane_tag --pair u_original u
 pair power_up_92.svh "$R/dcr_pkg.sv" "$R/dcr_sampler.sv" --top dcr_sampler --pair u_original u_mutant
 pair registers_92.svh "$R/dcr_pkg.sv" "$R/dcr_sampler.sv" --top dcr_sampler --pair u_original u_mutant \
   --all --skip first_row rd_addr
-pair power_up_101_seq.svh "$R/dcr_pkg.sv" "$R/dcr_seq.sv" --top dcr_seq --pair u_original_seq u_mutant_seq
-pair power_up_101_regs.svh "$HERE/cells.sv" "$R/dcr_pkg.sv" "$R/dcr_sync.sv" "$R/dcr_regs.sv" \
+pair power_up_102_seq.svh "$R/dcr_pkg.sv" "$R/dcr_seq.sv" --top dcr_seq --pair u_original_seq u_mutant_seq
+pair power_up_102_regs.svh "$HERE/cells.sv" "$R/dcr_pkg.sv" "$R/dcr_sync.sv" "$R/dcr_regs.sv" \
   --top dcr_regs --pair u_original_regs u_mutant_regs
-pair registers_101_seq.svh "$R/dcr_pkg.sv" "$R/dcr_seq.sv" --top dcr_seq --pair u_original_seq u_mutant_seq \
+pair registers_102_seq.svh "$R/dcr_pkg.sv" "$R/dcr_seq.sv" --top dcr_seq --pair u_original_seq u_mutant_seq \
   --all --skip dec_cycles
-pair registers_101_regs.svh "$HERE/cells.sv" "$R/dcr_pkg.sv" "$R/dcr_sync.sv" "$R/dcr_regs.sv" \
+pair registers_102_regs.svh "$HERE/cells.sv" "$R/dcr_pkg.sv" "$R/dcr_sync.sv" "$R/dcr_regs.sv" \
   --top dcr_regs --pair u_original_regs u_mutant_regs --all
 pair registers_109.svh "$HERE/cells.sv" "$R/dcr_pkg.sv" "$R/dcr_clock_gate.sv" "$R/dcr_mult.sv" "$R/dcr_lattice.sv" \
   --top dcr_lattice --pair u_original u_mutant --all --skip recip_over inv_fail
@@ -104,8 +104,8 @@ run mutant92_start proof PASS
 run mutant92_start sanity FAIL
 run mutant92 proof PASS
 run mutant92 sanity FAIL
-run mutant101 proof PASS
-run mutant101 sanity FAIL
+run mutant102 proof PASS
+run mutant102 sanity FAIL
 run mutant109 proof PASS
 run mutant109 sanity FAIL
 

@@ -1,6 +1,6 @@
-// Mutant 101 miter
+// Mutant 102 miter
 
-module mutant101_miter
+module mutant102_miter
   import dcr_pkg::*;
 (
   input  logic               clk,
