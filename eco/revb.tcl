@@ -190,6 +190,42 @@ proc take_spare {master_name point} {
   return $best
 }
 
+# Hand a taken spare's connections to the free spare of its master nearest
+# to a point, and put the first spare on the second one's ties
+proc swap_spare {old point} {
+  set new [take_spare [[$old getMaster] getName] $point]
+  foreach iterm [$old getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set other [$new findITerm [[$iterm getMTerm] getName]]
+    set old_net [$iterm getNet]
+    set new_net [$other getNet]
+    if {$old_net ne "NULL"} {
+      reconnect $other $old_net
+    } elseif {$new_net ne "NULL"} {
+      release $other
+    }
+    if {$new_net ne "NULL"} {
+      reconnect $iterm $new_net
+    } elseif {$old_net ne "NULL"} {
+      release $iterm
+    }
+  }
+  dict unset ::spares_used [$old getName]
+  puts "eco: spare [$old getName] given up for [$new getName]"
+}
+
+# Leave a pin of a spare without a net
+proc release {iterm} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  mark_touched [$iterm getNet]
+  $iterm disconnect
+  $inst setDoNotTouch $held
+}
+
 # Keep a net for rerouting
 proc mark_touched {net} {
   dict set ::touched_nets [$net getName] $net
@@ -258,6 +294,7 @@ proc eco_open {change} {
 
 # Return the nets that break an antenna rule, from a report of them all
 proc antenna_nets {report} {
+  set ::antenna_pins {}
   file delete $report
   check_antennas -report_file $report
   if {![file exists $report]} {
@@ -281,6 +318,13 @@ proc antenna_nets {report} {
     }
     if {[string match *VIOLATED* $entry]} {
       lappend nets $name
+      set pin ""
+      foreach line [split $entry "\n"] {
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line] && $pin ni $::antenna_pins} {
+          lappend ::antenna_pins $pin
+        }
+      }
     }
   }
   return $nets
@@ -325,7 +369,9 @@ proc eco_finish {change} {
   # that a routed block no longer has (repair_antennas then reads the
   # detailed wires and adds only diodes). Each such net therefore loses its
   # wire and is routed again below Metal5, as revision A routed it, up to
-  # two rounds.
+  # two rounds. A spare taken far from its input net's driver can hang on a
+  # long Metal3 run that meets the driver only on Metal4, which breaks the
+  # rule at the spare's small gate, so such a spare gives way first.
   for {set round 0} {$round < 2} {incr round} {
     set violators [antenna_nets $::revb_report_dir/${change}_antennas_$round.txt]
     if {[llength $violators] == 0} {
@@ -334,7 +380,21 @@ proc eco_finish {change} {
     puts "eco: [llength $violators] nets break an antenna rule after routing: [join $violators {, }]"
     set_routing_layers -signal Metal2-Metal4 -clock $::clock_layers
     global_route -start_incremental
-    foreach name $violators {
+
+    # Hand a spare that breaks the rule to the spare nearest its input's driver
+    foreach pin $::antenna_pins {
+      lassign [split $pin /] name terminal
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $::spares_used $name]} {
+        continue
+      }
+      set driver [net_driver [[$inst findITerm $terminal] getNet]]
+      if {$driver ne "NULL"} {
+        swap_spare $inst [centre [$driver getInst]]
+      }
+    }
+    set rerouted [lsort -unique [concat $violators [dict keys $::touched_nets]]]
+    foreach name $rerouted {
       set net [$::block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

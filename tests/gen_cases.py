@@ -178,7 +178,7 @@ def register_block(result):
 
 # add up the decode steps
 # The schedule files of the specification's own cases are locked, so pass 1's part bins and basis
-# candidates are left out here too, and the testbench's tolerance covers them.
+# rounds are left out here too, and the testbench's tolerance covers them.
 def schedule(result, count):
     cycles = 0
     for record in result["passes"]:
@@ -1337,9 +1337,9 @@ for each record and reads the registers before it sends the next frame.
 The schedule sums, for every pass run, 512 cycles of clear, one vote cycle for each dot plus 3, one more
 for each dot with two or more qualified pairs in a bank, and 600 for the peak search. A decode that
 reaches the inverse adds 512, the transform adds the dot count plus 8, and sampling adds 320 unless the
-box does not fit. The part bins and basis candidates of pass 1 (132 cycles in the specification's
-schedule) are not counted, because the schedule files of the specification's cases are locked, and the
-testbench's tolerance of 150 cycles takes them up.
+box does not fit. These are round figures, and the specification's schedule table gives the steps as
+timed on the RTL. Pass 1's part bins and basis rounds (134 cycles) are not counted, because the schedule
+files of the specification's cases are locked, and the testbench's tolerance of 150 cycles takes them up.
 
 =========  =====================================================================================
 word       contents of an ``expect.hex`` block
