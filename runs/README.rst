@@ -316,3 +316,53 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna)
      - 1.133 (53.0%)
      - ``release-1.6.rst``
+   * - release-1.7a
+     - dc7c7f6
+     - ``make signoff`` from a fresh clone, stopped by hand during revision A's last ECO round, when the revision B antenna repair was changed; its netlist, placement and tree are those of ``release-1.7`` (442 delay cells)
+     - 
+     - 
+     - 
+     - 0 at global route (240 nets on the detour list)
+     - 
+     - 
+     - ``release-1.7.rst``
+   * - antenna-1 to antenna-4
+     - 
+     - ``eco/strong_pair.tcl`` alone on release 1.6's final database at 3 or 4 threads, each a different repair of the strong-pair antenna (not committed): routing again on Metal2-Metal4 then Metal2-Metal3, on Metal4-Metal5 then Metal2-Metal4, a swap for the nearest inverter, a top routing layer for the router; all stopped on the rule (Metal3 ratio 247.9 to 248.7) or on DRT-0510
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-1.7.rst``
+   * - antenna-5
+     - 255cdb3
+     - ``eco/strong_pair.tcl`` alone on release 1.6's final database at 4 threads, spare swapped for the one nearest the strong-pair flop: no antenna violation, 0 router markers
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 
+     - ``release-1.7.rst``
+   * - release-1.7
+     - 255cdb3
+     - ``make signoff`` from a fresh clone: revision A fails sign-off on one antenna violation (28 of 29 checks pass); both revision B variants signed off (SIGNOFF PASS, 30 checks each) with every project check passing; clock skew, utilization and delay-cell bar missed
+     - +0.238 (sign-off, slow)
+     - 0.0
+     - +0.104 (sign-off, fast)
+     - 0 at global route, 0 markers after detailed route and both ECO rounds
+     - 1 antenna violation (DRC, LVS and router clean)
+     - 1.219 (55.3%)
+     - ``release-1.7.rst``
+   * - final-1.7
+     - 
+     - revision A's last ECO round again on a copy of ``release-1.7``'s databases at 8 threads, with the antenna net routed again below Metal5 inside the round (not committed): same route, ratio 519.97, stopped
+     - 
+     - 
+     - 
+     - 
+     - 1 antenna violation
+     - 
+     - ``release-1.7.rst``
