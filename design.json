@@ -14,7 +14,9 @@
     "rtl/dcr_detect_lane.sv",
     "rtl/dcr_lane_tag.sv",
     "rtl/dcr_dotlist.sv",
+    "rtl/dcr_vote_bank.sv",
     "rtl/dcr_vote_lane.sv",
+    "rtl/dcr_vote_order.sv",
     "rtl/dcr_vote_pick.sv",
     "rtl/dcr_vote.sv",
     "rtl/dcr_hist_incr.sv",

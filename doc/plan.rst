@@ -94,7 +94,7 @@ The list is read in order. Dot ``n`` is compared with each of its ``VOTE_DEPTH``
 3. The bank is 0 where ``|dx| >= |dy|`` and 1 otherwise. Bank 0 negates the displacement where ``dx < 0``, bank 1 where ``dy < 0``. The primary component ``dp`` is then ``dx`` in bank 0 and ``dy`` in bank 1, and the secondary ``ds`` is the other.
 4. The bin is ``b = by * 32 + bx``. In pass 1, ``bx = dp >> 2`` and ``by = (ds >> 2) + 16``, and the pair qualifies only where ``1 <= dp <= 127`` and ``-64 <= ds <= 63``. In passes 2 and 3, ``bx = dp - op`` and ``by = ds - os``, with the window origin of the bank given below, and the pair qualifies only where both lie in 0 to 31.
 
-Of the qualified pairs of a dot, each bank counts the first two in the order of ``m``, nearest predecessor first, and drops the rest. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and both revisions count such votes in ``STRONG_VOTES``.
+Of the qualified pairs of a dot, each bank counts the two shortest and drops the rest. The length is the key ``(2 * max(|dx|, |dy|) + min(|dx|, |dy|)) >> 3``, in pixels, and of two pairs with equal keys the nearer predecessor (the larger ``m``) comes first. The key lies within 1.0 to 1.12 times the Euclidean length, so it tells a vector of the code from every other lattice vector in its bank, which is at least 1.41 times as long, at any turn. In raster order a dot's nearest predecessors lie on its own line and the lines just above, so in a turned code the nearest pairs in list order are those that span the fewest lines, such as ``a - b`` or ``2a - b``, and under a wide range they would take both votes from the code's own vector. Each counted pair adds 1 to its bin. The increment is an operand of two bits that is tied to 1 in revision A. Revision B makes it 2 where both dots of the pair are strong, so the vote array carries that strong-pair bit to the increment stage, and both revisions count such votes in ``STRONG_VOTES``.
 
 Bank 0 collects displacements along the code's rows and bank 1 those along its columns. Neighbours along a row therefore never take the vote of a column neighbour. A displacement near 45 degrees is split between the banks, however: ``(4k, 4k)`` votes in bank 0 and ``(4k, 4k + 1)`` in bank 1, and in pass 1 both fall into bins of the same values. Where both banks peak there, the two vectors of pass 1 are parallel or nearly so. When their means are equal, ``a = b``, ``det`` is 0 and a decode of one pass ends with status ``no lattice``. Passes 2 and 3 bin the two sides of the diagonal apart, so their vectors differ by about a quarter pixel and ``det`` stays small and positive.
 
@@ -103,7 +103,7 @@ Peak and vector
 
 After the votes, each bank is read in bin order and its peak is the first bin with the highest count. A peak count of 0 in either bank ends the decode with status ``no lattice``.
 
-In pass 1 the scanned peak need not be a vector of the code. A range that admits twice the pitch gives the vector and its double about the same count, because a dot's first two qualified pairs along a column are as often one pitch long as two. A range that admits the diagonals gives them as many votes as the vectors, and the reset ``VOTE_RANGE`` (6 to 18 px) admits the diagonals of codes up to about 9 px pitch. In an upright code the diagonals ``(p, p)`` and ``(p, -p)`` vote in bank 0. In a code turned by a few degrees, ``b - a`` or ``a + b`` falls in bank 1, or ``a - b`` or ``a + b`` in bank 0.
+In pass 1 the scanned peak need not be a vector of the code. A range that admits twice the pitch gives the vector and its double about the same count, because a dot's two shortest qualified pairs along a column are one pitch long and two. A range that admits the diagonals gives them as many votes as the vectors, and the reset ``VOTE_RANGE`` (6 to 18 px) admits the diagonals of codes up to about 9 px pitch. In an upright code the diagonals ``(p, p)`` and ``(p, -p)`` vote in bank 0. In a code turned by a few degrees, ``b - a`` or ``a + b`` falls in bank 1, or ``a - b`` or ``a + b`` in bank 0.
 
 So in pass 1, with both peak counts above 0, the search goes on through candidate bins. A candidate's box is its bin and those of its eight neighbours that lie inside the 32 by 32 bins. The box is taken where twice the sum of its counts is at least the peak count that it is tested against, and the peak then moves to the highest bin of the box (the first in bin order on a tie), with that bin's count. The whole box is tested because quantization splits a vector's votes over two bins. Both banks are searched side by side, each through its own candidates, in two steps:
 
@@ -246,7 +246,7 @@ unit                 structure
 ``dcr_window``       5 rows by 12 columns, clock-gated by accepted beats. A beat is tested when the next beat arrives, and a line's last beat in the cycle after it
 ``dcr_detect_lane``  four lanes, one per centre of a beat, pipelined for the ring and core sums, the minimum test and the offsets
 ``dcr_dotlist``      compaction into the FIFO, list SRAM writes, list numbers, marker, count and list-full drop
-``dcr_vote``         ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, range and bin, one for the per-bank select, registered beside each bank
+``dcr_vote``         ``VOTE_DEPTH`` lanes of ``dcr_vote_lane`` holding the predecessors, one stage for displacement, bank and key, one for range and bin, one for the per-bank select of the shortest pair, registered beside each bank
 ``dcr_hist_bank``    two banks, read-modify-write in four stages: read issue, bank data register at the SRAM pins, compare, bypass and increment in one cycle, and the write from the result register
 ``dcr_peak``         scan of both banks, the pass-1 candidate boxes, the neighbour reads, the weighted means
 ``dcr_lattice``      inverse and transform, with ``dcr_mult`` multipliers of two pipeline stages

@@ -5,6 +5,8 @@ import random
 import sys
 
 VOTE_DEPTH = 24
+VOTES_PER_BANK = 2
+SHORTEST_FIRST = True
 SUBMULTIPLES = range(2, 8)
 M_LIMIT = 1 << 17
 LIST_DOTS = 512
@@ -162,6 +164,14 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
+# Of a dot's qualified pairs in a bank, the two shortest by the key vote, the nearer in list order first
+# on equal keys. The key, (2 max(|dx|, |dy|) + min(|dx|, |dy|)) / 8, is a length in pixels within 1.0 to
+# 1.12 times the Euclidean one. With SHORTEST_FIRST off, the two nearest in list order vote.
+def pair_order(candidate):
+    key, m = candidate[0], candidate[1]
+    return (key, -m) if SHORTEST_FIRST else -m
+
+
 def vote_pass(dots, number, vote_min, vote_max, origins, revision):
     banks = [[0] * 1024, [0] * 1024]
     strong_votes = [0, 0]
@@ -169,8 +179,8 @@ def vote_pass(dots, number, vote_min, vote_max, origins, revision):
     second_cycles = 0
     for n in range(len(dots)):
         xn, yn, sn = dots[n]
-        taken = [0, 0]
         qualified = [0, 0]
+        candidates = [[], []]
         for m in range(n - 1, max(-1, n - 1 - VOTE_DEPTH), -1):
             xm, ym, sm = dots[m]
             dx = xn - xm
@@ -199,16 +209,15 @@ def vote_pass(dots, number, vote_min, vote_max, origins, revision):
                 if not (0 <= bx <= 31 and 0 <= by <= 31):
                     continue
             qualified[bank] += 1
-            if taken[bank] >= 2:
-                continue
-            taken[bank] += 1
-            strong_pair = bool(sn and sm)
-            step = 2 if (revision == "B" and strong_pair) else 1
-            bin_index = by * 32 + bx
-            banks[bank][bin_index] = (banks[bank][bin_index] + step) & 0xFFFF
-            if strong_pair:
-                strong_votes[bank] += 1
-            events[bank].append((n, bin_index))
+            key = (2 * primary + abs(secondary)) >> 3
+            candidates[bank].append((key, m, by * 32 + bx, bool(sn and sm)))
+        for bank in (0, 1):
+            for key, m, bin_index, strong_pair in sorted(candidates[bank], key=pair_order)[:VOTES_PER_BANK]:
+                step = 2 if (revision == "B" and strong_pair) else 1
+                banks[bank][bin_index] = (banks[bank][bin_index] + step) & 0xFFFF
+                if strong_pair:
+                    strong_votes[bank] += 1
+                events[bank].append((n, bin_index))
         if qualified[0] > 1 or qualified[1] > 1:
             second_cycles += 1
     return banks, strong_votes, events, second_cycles

@@ -257,6 +257,9 @@ module dcr_vote
   logic [DEPTH-1:0]   hit1;
   logic [9:0]         lane_bin [DEPTH];
   logic               lane_strong_pair [DEPTH];
+  logic [7*DEPTH-1:0]  lane_keys;
+  logic [7*DEPTH-1:0]  next_keys;
+  logic [11*DEPTH-1:0] lane_data;
 
   assign chain_dx[0] = 13'sd0;
   assign chain_dy[0] = 13'sd0;
@@ -294,17 +297,53 @@ module dcr_vote
       .hit0         (hit0[k]),
       .hit1         (hit1[k]),
       .bin          (lane_bin[k]),
+      .next_key     (next_keys[7*k +: 7]),
+      .key          (lane_keys[7*k +: 7]),
       .strong_pair  (lane_strong_pair[k])
     );
+
+    assign lane_data[11*k +: 11] = {lane_strong_pair[k], lane_bin[k]};
   end
 
-  // pick one hit a bank, nearest first
-  // A dot with two or more hits in a bank holds the lanes for a second cycle with the first pick masked
-  // off. Hits beyond the second are dropped.
+  // order the keys of neighbouring lanes
+  // The orders are found with the hits and registered beside them, so that the first two rounds of each
+  // pick need no compare.
+  localparam int LEAVES = 1 << $clog2(DEPTH);
+
+  logic [LEAVES/2-1:0] next_pairs;
+  logic [LEAVES-1:0]   next_quads;
+  logic [LEAVES/2-1:0] pairs;
+  logic [LEAVES-1:0]   quads;
+  logic                order_clk;
+
+  dcr_vote_order #(.WIDTH(DEPTH)) u_order (
+    .keys  (next_keys),
+    .pairs (next_pairs),
+    .quads (next_quads)
+  );
+
+  dcr_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    pairs <= next_pairs;
+    quads <= next_quads;
+  end
+
+  // pick one hit a bank, shortest first
+  // Of a dot's qualified pairs in a bank, the two with the smallest keys vote, the nearer in list order
+  // first on equal keys. A dot with two or more hits in a bank holds the lanes for a second cycle with the
+  // first pick masked off. Hits beyond the second are dropped.
   logic [DEPTH-1:0] mask0;
   logic [DEPTH-1:0] mask1;
   logic [DEPTH-1:0] first0;
   logic [DEPTH-1:0] first1;
+  logic [10:0]      pick0;
+  logic [10:0]      pick1;
   logic             any0;
   logic             any1;
   logic             two0;
@@ -312,14 +351,24 @@ module dcr_vote
 
   dcr_vote_pick #(.WIDTH(DEPTH)) u_pick0 (
     .hits   (hit0 & ~mask0),
+    .keys   (lane_keys),
+    .data   (lane_data),
+    .pairs  (pairs),
+    .quads  (quads),
     .first  (first0),
+    .picked (pick0),
     .any    (any0),
     .two    (two0)
   );
 
   dcr_vote_pick #(.WIDTH(DEPTH)) u_pick1 (
     .hits   (hit1 & ~mask1),
+    .keys   (lane_keys),
+    .data   (lane_data),
+    .pairs  (pairs),
+    .quads  (quads),
     .first  (first1),
+    .picked (pick1),
     .any    (any1),
     .two    (two1)
   );
@@ -335,19 +384,6 @@ module dcr_vote
       second <= ~advance;
       mask0 <= advance ? '0 : first0;
       mask1 <= advance ? '0 : first1;
-    end
-  end
-
-  // gather the picked lanes
-  logic [10:0] pick0;
-  logic [10:0] pick1;
-
-  always_comb begin
-    pick0 = '0;
-    pick1 = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      pick0 = pick0 | ({11{first0[k]}} & {lane_strong_pair[k], lane_bin[k]});
-      pick1 = pick1 | ({11{first1[k]}} & {lane_strong_pair[k], lane_bin[k]});
     end
   end
 

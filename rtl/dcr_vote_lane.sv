@@ -33,6 +33,8 @@ module dcr_vote_lane (
   output logic               hit0,
   output logic               hit1,
   output logic [9:0]         bin,
+  output logic [6:0]         next_key,
+  output logic [6:0]         key,
   output logic               strong_pair
 );
 
@@ -57,9 +59,27 @@ module dcr_vote_lane (
     end
   end
 
+  // choose the bank of the next displacement
+  // The bank is found a cycle ahead of the range test and registered with the displacement, so that the
+  // range test and the key start from a registered bank.
+  logic signed [12:0] next_dx;
+  logic signed [12:0] next_dy;
+  logic               next_bank;
+  logic               own_bank;
+
+  assign next_dx = prev_dx + step_x;
+  assign next_dy = prev_dy + step_y;
+
+  dcr_vote_bank u_bank (
+    .dx   (next_dx),
+    .dy   (next_dy),
+    .bank (next_bank)
+  );
+
   always_ff @(posedge pred_clk) begin
-    own_dx <= prev_dx + step_x;
-    own_dy <= prev_dy + step_y;
+    own_dx <= next_dx;
+    own_dy <= next_dy;
+    own_bank <= next_bank;
     own_strong <= prev_strong;
   end
 
@@ -95,28 +115,10 @@ module dcr_vote_lane (
   assign just_below_min = partial == vote_min_minus_one;
   assign in_range = near & (below_max | (at_max & ~sign_y)) & (above_min | (just_below_min & sign_y));
 
-  // choose the bank
-  // With the carries, |dy| > |dx| becomes one of magnitude_y > magnitude_x, >= magnitude_x or
-  // >= magnitude_x + 2. The equality with magnitude_x + 1 is found as a zero sum of magnitude_y and
-  // ~magnitude_x, which needs no carry chain.
-  logic       greater;
-  logic       equal;
-  logic [8:0] zero_sum;
-  logic       one_more;
-  logic       bank;
+  // take the bank found with the displacement
+  logic bank;
 
-  assign greater = magnitude_y > magnitude_x;
-  assign equal = magnitude_y == magnitude_x;
-  assign zero_sum = (magnitude_y ^ ~magnitude_x) ^ {(magnitude_y[7:0] | ~magnitude_x[7:0]), 1'b0};
-  assign one_more = greater & (zero_sum == 9'd0);
-
-  always_comb begin
-    case ({sign_y, sign_x})
-      2'b10: bank = greater | equal;
-      2'b01: bank = greater & ~one_more;
-      default: bank = greater;
-    endcase
-  end
+  assign bank = own_bank;
 
   // place the pair in its window
   // The offsets are the negated window origins, and 0 in pass 1.
@@ -150,6 +152,19 @@ module dcr_vote_lane (
     end
   end
 
+  // measure the pair
+  // The key is (2 max(|dx|, |dy|) + min(|dx|, |dy|)) / 8, in pixels, within 1.0 to 1.12 times the
+  // Euclidean length, so that a vector is told from its sum or difference with the vector at right
+  // angles at every turn. A pair in range has |dx| + |dy| of at most 511, so the sum fits in 10 bits.
+  logic [8:0]  shorter;
+  logic        shorter_carry;
+  logic [10:0] key_sum;
+
+  assign shorter = bank ? magnitude_x : magnitude_y;
+  assign shorter_carry = bank ? sign_x : sign_y;
+  assign key_sum = {1'b0, primary, 1'b0} + {9'd0, carry, 1'b0} + {2'b00, shorter} + {10'd0, shorter_carry};
+  assign next_key = key_sum[9:3];
+
   // register the result
   logic result_clk;
   logic qualified;
@@ -175,6 +190,7 @@ module dcr_vote_lane (
 
   always_ff @(posedge result_clk) begin
     bin <= next_bin;
+    key <= next_key;
     strong_pair <= cur_strong & own_strong;
   end
 
