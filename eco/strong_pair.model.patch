@@ -1,7 +1,7 @@
 --- a/model/dcr_model.py
 +++ b/model/dcr_model.py
-@@ -160,6 +160,11 @@
-     return value - 0x10000 if value & 0x8000 else value
+@@ -172,6 +172,11 @@
+     return (key, -m) if SHORTEST_FIRST else -m
  
  
 +# Revision B adds 2 for a vote of two strong dots, by the rule in vote_pass.
@@ -12,7 +12,7 @@
  def vote_pass(dots, number, vote_min, vote_max, origins, revision):
      banks = [[0] * 1024, [0] * 1024]
      strong_votes = [0, 0]
-@@ -614,6 +619,14 @@
+@@ -744,6 +749,14 @@
      check("pass 1 mean of a hand-worked peak", find_peak(bank) == (522, 3)
            and bank_vector(bank, 522, 1, None) == (680, 24))
  

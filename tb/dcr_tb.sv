@@ -1135,10 +1135,10 @@ module dcr_tb;
 
   // several code cases, then the peak registers polled through decodes
   task automatic test_codes();
-    string names [12];
+    string names [13];
     bit ok;
     names = '{"codes_n16", "codes_n10", "codes_n12", "codes_n4", "codes_n7", "quarter", "rowvote", "double10",
-              "double7", "turned", "angled", "angled10"};
+              "double7", "turned", "angled", "angled10", "longrange"};
     res_percent = 80;
     gap_percent = 3;
     foreach (names[i]) begin
@@ -1153,10 +1153,10 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [16];
+    string names [17];
     bit ok;
     names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "part_early", "diagonal",
-              "difference", "thirds", "steep", "flat_det", "empty"};
+              "difference", "thirds", "steep", "sheared", "flat_det", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin

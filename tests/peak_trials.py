@@ -33,18 +33,23 @@ for low, high in ((0, 10), (10, 20), (20, 30), (30, 35), (35, 40), (40, 45)):
 for low, high in ((30, 35), (35, 40), (40, 45)):
     FRAME_SETS.append(("turned %d to %d deg, 10 px, VOTE_RANGE 30 to 90" % (low, high), 10.0, 10.0, low, high,
                        0.5, 0.5, 0.6, 0.8, cases.vote_range(30, 90), 1000))
+for low, high in ((0, 10), (10, 20), (20, 30), (30, 40), (40, 45)):
+    FRAME_SETS.append(("turned %d to %d deg, 6 to 7 px, VOTE_RANGE 24 to 96" % (low, high), 6.0, 7.0, low, high,
+                       0.5, 0.5, 0.6, 0.8, cases.vote_range(24, 96), 1000))
 
-# The part-bin rule is the model's box rule, since the model has no single-bin rule.
+# The part-bin rule is the model's box rule, since the model has no single-bin rule. Every rule but one
+# votes with the two shortest pairs of a bank, and that one with the two nearest in list order.
 RULES = [
-    ("single peak", range(0), ()),
-    ("part bins", model.SUBMULTIPLES, ()),
-    ("part bins and basis rounds", model.SUBMULTIPLES, model.BASIS_ROUNDS),
+    ("single peak", range(0), (), True),
+    ("part bins", model.SUBMULTIPLES, (), True),
+    ("part bins and basis rounds", model.SUBMULTIPLES, model.BASIS_ROUNDS, True),
+    ("both steps, two nearest in list order", model.SUBMULTIPLES, model.BASIS_ROUNDS, False),
 ]
 
 # The last rule keeps both steps and sets the vote range to 0.8 to 1.4 pitches, which admits the
 # neighbours alone.
 NEIGHBOURS = "both steps, VOTE_RANGE of the neighbours"
-RULES.append((NEIGHBOURS, model.SUBMULTIPLES, model.BASIS_ROUNDS))
+RULES.append((NEIGHBOURS, model.SUBMULTIPLES, model.BASIS_ROUNDS, True))
 
 STATUS_NAMES = {model.STATUS_NO_LATTICE: "no lattice", model.STATUS_SIZE: "size",
                 model.STATUS_ORIENTATION: "orientation"}
@@ -66,9 +71,10 @@ def trial(job):
     dots = model.detect(frame.draw(), settings)
 
     outcome = []
-    for rule, parts, basis in RULES:
+    for rule, parts, basis, shortest in RULES:
         model.SUBMULTIPLES = parts
         model.BASIS_ROUNDS = basis
+        model.SHORTEST_FIRST = shortest
         if rule == NEIGHBOURS:
             settings = dict(settings, VOTE_RANGE=cases.vote_range(int(3.2 * pitch), int(math.ceil(5.6 * pitch))))
         result = model.decode(dots, settings, "A")
@@ -84,7 +90,7 @@ def main():
     parser.add_argument("--sets", help="only the frame sets whose name holds this text")
     args = parser.parse_args()
     print("16 x 16 codes, three passes, DETECT contrast 14 and strong 60, seeds %d on" % FIRST_SEED)
-    print("%-50s %-32s %-12s %-6s %s" % ("frame set", "rule", "read", "wrong", "other statuses"))
+    print("%-52s %-40s %-12s %-6s %s" % ("frame set", "rule", "read", "wrong", "other statuses"))
     with multiprocessing.Pool(args.jobs) as pool:
         for frame_set in FRAME_SETS:
             if args.sets and args.sets not in frame_set[0]:
@@ -94,7 +100,7 @@ def main():
             outcomes = pool.map(trial, jobs, chunksize=8)
 
             # tally each rule
-            for k, (rule, _, _) in enumerate(RULES):
+            for k, (rule, _, _, _) in enumerate(RULES):
                 read = sum(1 for outcome in outcomes if outcome[k][0])
                 wrong = sum(1 for outcome in outcomes if outcome[k][1])
                 others = {}
@@ -103,7 +109,7 @@ def main():
                         name = STATUS_NAMES[outcome[k][2]]
                         others[name] = others.get(name, 0) + 1
                 listed = ", ".join("%s %d" % item for item in sorted(others.items())) or "-"
-                print("%-50s %-32s %-12s %-6d %s" % (frame_set[0], rule, "%d of %d" % (read, count), wrong, listed),
+                print("%-52s %-40s %-12s %-6d %s" % (frame_set[0], rule, "%d of %d" % (read, count), wrong, listed),
                       flush=True)
 
 
