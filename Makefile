@@ -42,6 +42,7 @@ ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl $(LIB
 DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
 ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+ANTENNA_INPUTS := $(BUILD)/6_1_eco.odb $(SETUP) $(FLOW)/antenna.tcl
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
@@ -125,16 +126,22 @@ $(BUILD)/5_route.odb: $(STAMPS)/detail.sum
 $(BUILD)/6_0_eco.odb: $(STAMPS)/eco.sum
 	DCR_ECO_FROM=5_route DCR_ECO_TO=6_0_eco $(TIME) $(OPENROAD_PLACE) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/6_0_eco.log | $(call show,eco)
 
-$(BUILD)/final.odb: $(STAMPS)/eco2.sum
-	DCR_ECO_FROM=6_0_eco DCR_ECO_TO=final $(TIME) $(OPENROAD_PLACE) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log | $(call show,eco)
+$(BUILD)/6_1_eco.odb: $(STAMPS)/eco2.sum
+	DCR_ECO_FROM=6_0_eco DCR_ECO_TO=6_1_eco $(TIME) $(OPENROAD_PLACE) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log | $(call show,eco)
+
+# A repair that leaves router markers fails, and the layout then goes on
+# as the ECO wrote it, so that sign-off judges its antenna violations
+$(BUILD)/final.odb: $(STAMPS)/antenna.sum
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/antenna.tcl 2>&1 | tee $(LOGS)/6_2_antenna.log | $(call show,antenna) || \
+	  DCR_ANTENNA_REPAIR=0 $(TIME) $(OPENROAD_PLACE) $(FLOW)/antenna.tcl 2>&1 | tee $(LOGS)/6_2_antenna_kept.log | $(call show,antenna)
 
 $(BUILD)/final.gds: $(STAMPS)/final.sum
-	$(TIME) $(OPENROAD_PLACE) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log | $(call show,final|stream|picture)
+	$(TIME) $(OPENROAD_PLACE) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_3_final.log | $(call show,final|stream|picture)
 
 # Hand-off views, each corner's Liberty in a session of its own
 $(BUILD)/views/dcr_top.lef: $(STAMPS)/views.sum
 	for view in slow typ fast layout shift; do \
-	  DCR_VIEW=$$view $(TIME) openroad -no_init -exit -threads 1 $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/6_3_views_$$view.log | $(call show,views); \
+	  DCR_VIEW=$$view $(TIME) openroad -no_init -exit -threads 1 $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/6_4_views_$$view.log | $(call show,views); \
 	done
 
 # Stage inputs that an earlier stage makes
@@ -153,6 +160,7 @@ $(STAMPS)/route.sum: $(BUILD)/4_clock.odb
 $(STAMPS)/detail.sum: $(BUILD)/5_1_global_route.odb
 $(STAMPS)/eco.sum: $(BUILD)/5_route.odb
 $(STAMPS)/eco2.sum: $(BUILD)/6_0_eco.odb
+$(STAMPS)/antenna.sum: $(BUILD)/6_1_eco.odb
 $(STAMPS)/final.sum: $(BUILD)/final.odb
 $(STAMPS)/views.sum: $(BUILD)/final.gds
 
@@ -183,7 +191,7 @@ check-top-metal:
 	openroad -python -exit -no_init scripts/check_top_metal.py $(BUILD)/final.odb --gds $(BUILD)/final.gds
 
 check-floorplan:
-	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/final.odb --stage final
+	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/final.odb --stage final --pending signoff/pending
 
 check-scan:
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt

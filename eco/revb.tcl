@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow dcr setup.tcl]
 source $flow_root/lib/load.tcl
+source $flow_root/lib/checks.tcl
 source $flow_root/lib/extract.tcl
 
 set revb_dir [expr {[info exists ::env(DCR_REVB_BUILD)] ? $::env(DCR_REVB_BUILD) : "$project_root/build/revb/dcr"}]
@@ -290,44 +291,6 @@ proc eco_open {change} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-}
-
-# Return the nets that break an antenna rule, from a report of them all
-proc antenna_nets {report} {
-  set ::antenna_pins {}
-  file delete $report
-  check_antennas -report_file $report
-  if {![file exists $report]} {
-    error "eco: check_antennas wrote no report $report"
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach block [lrange [regexp -all -inline -indices {Net: } $text] 0 end] {
-    lappend starts [lindex $block 0]
-  }
-  if {![info exists starts]} {
-    return {}
-  }
-  lappend starts [string length $text]
-  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
-    set entry [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
-    if {![regexp {^Net: (\S+)} $entry -> name]} {
-      error "eco: cannot read the antenna report entry [string range $entry 0 60]"
-    }
-    if {[string match *VIOLATED* $entry]} {
-      lappend nets $name
-      set pin ""
-      foreach line [split $entry "\n"] {
-        regexp {^\s*Pin:\s+(\S+)} $line -> pin
-        if {[string match *VIOLATED* $line] && $pin ni $::antenna_pins} {
-          lappend ::antenna_pins $pin
-        }
-      }
-    }
-  }
-  return $nets
 }
 
 # Route the touched nets, check the result and write the database

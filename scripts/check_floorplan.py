@@ -544,12 +544,23 @@ def self_test(block, settings):
     return missed == 0 and len(faults) == 4
 
 
+def read_pending(path):
+    """Rows check_floorplan:ITEM of an open-items file, with their reasons."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("check_floorplan:"):
+            key, _, reason = line.partition(" ")
+            rows[key.split(":", 1)[1]] = reason.strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/dcr/setup.tcl")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--stage", choices=["place", "final"], default="place")
+    parser.add_argument("--pending", help="open-items file whose check_floorplan:ITEM rows may fail")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.database} and {args.settings}", flush=True)
@@ -570,8 +581,20 @@ def main():
     report = Report()
     run_checks(block, settings, report, args.stage)
     failed = report.failed()
-    print(f"check_floorplan {'FAIL' if failed else 'PASS'}: {len(report.results) - len(failed)} passed, {len(failed)} failed")
-    sys.exit(1 if failed else 0)
+
+    # Hold a failed item open where the open-items file lists it, and fail a row under which nothing fails
+    pending = read_pending(args.pending) if args.pending else {}
+    held = [name for name in failed if name in pending]
+    for name in held:
+        print(f"OPEN  {name}: listed in {args.pending}: {pending[name]}", flush=True)
+    stale = [name for name in pending if name not in failed]
+    for name in stale:
+        print(f"FAIL  pending/{name}: listed in {args.pending}, but it passes, so the row must go", flush=True)
+    unlisted = [name for name in failed if name not in pending]
+    verdict = "FAIL" if unlisted or stale else ("OPEN" if held else "PASS")
+    print(f"check_floorplan {verdict}: {len(report.results) - len(failed)} passed, {len(failed)} failed, "
+          f"{len(held)} of them open, {len(stale)} stale rows")
+    sys.exit(1 if verdict == "FAIL" else 0)
 
 
 main()

@@ -9,7 +9,7 @@ source $flow_root/lib/walls.tcl
 # round adds drive nets without parasitics until the next extraction, so
 # the second round repairs what the first round's new wires missed.
 set eco_from [expr {[info exists ::env(DCR_ECO_FROM)] ? $::env(DCR_ECO_FROM) : "5_route"}]
-set eco_to [expr {[info exists ::env(DCR_ECO_TO)] ? $::env(DCR_ECO_TO) : "final"}]
+set eco_to [expr {[info exists ::env(DCR_ECO_TO)] ? $::env(DCR_ECO_TO) : "6_1_eco"}]
 set ::clock_tree_built 1
 open_stage $eco_from
 set_thread_count $route_threads
@@ -144,12 +144,5 @@ estimate_parasitics -global_routing
 puts "eco: after repair, worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns (guides)"
 check_antennas -report_file $report_dir/${eco_to}_antennas.txt
 
-# Write the round's database, and after the last round the DEF and
-# netlist. They go out before any extraction, which drops the router's
-# patches.
+# Write the round's database
 save_stage $eco_to
-if {$eco_to eq "final"} {
-  write_def $build_dir/final.def
-  write_verilog $build_dir/final.v
-  puts "eco: wrote final.odb, final.def and final.v"
-}

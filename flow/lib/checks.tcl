@@ -113,3 +113,41 @@ proc check_constrained {report_file} {
   }
   finish_check check_constrained $report_file $problems
 }
+
+# Return the nets that break an antenna rule, from a report of them all
+proc antenna_nets {report} {
+  set ::antenna_pins {}
+  file delete $report
+  check_antennas -report_file $report
+  if {![file exists $report]} {
+    error "check_antennas wrote no report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach block [lrange [regexp -all -inline -indices {Net: } $text] 0 end] {
+    lappend starts [lindex $block 0]
+  }
+  if {![info exists starts]} {
+    return {}
+  }
+  lappend starts [string length $text]
+  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+    set entry [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
+    if {![regexp {^Net: (\S+)} $entry -> name]} {
+      error "cannot read the antenna report entry [string range $entry 0 60]"
+    }
+    if {[string match *VIOLATED* $entry]} {
+      lappend nets $name
+      set pin ""
+      foreach line [split $entry "\n"] {
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line] && $pin ni $::antenna_pins} {
+          lappend ::antenna_pins $pin
+        }
+      }
+    }
+  }
+  return $nets
+}
