@@ -196,7 +196,13 @@ set clock_wire_capacitance 1.35E-04
 set sram_lead 1.06
 set sram_lead_low 0.9
 set sram_lead_high 1.2
-set sram_lead_tolerance 0.05
+
+# One lead cell (a sg13g2_buf_8 in front of a trunk) moves the lead by about
+# 0.19 ns, so the lead loop, which stops one cell short of an overshoot,
+# can only promise half of that. With 0.05 ns the clock stage of the first
+# release-1.8 attempt stopped at a lead of 1.025 ns against 1.113 ns, where
+# one cell gave 1.217 ns, with every SRAM pin inside the band.
+set sram_lead_tolerance 0.1
 
 # Hold repair. A 0.03 ns margin at the flow leaves nothing at sign-off.
 set hold_margin 0.08
