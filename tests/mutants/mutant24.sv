@@ -1,6 +1,6 @@
-// Mutant 23 miter
+// Mutant 24 miter
 
-module mutant23_miter #(
+module mutant24_miter #(
   parameter int RESET_CYCLES = 23
 ) (
   input  logic         clk,

@@ -98,8 +98,8 @@ run() {
 
 run mutant7 proof PASS
 run mutant7 sanity FAIL
-run mutant23 proof PASS
-run mutant23 sanity FAIL
+run mutant24 proof PASS
+run mutant24 sanity FAIL
 run mutant92_start proof PASS
 run mutant92_start sanity FAIL
 run mutant92 proof PASS
