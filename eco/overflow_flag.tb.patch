@@ -666,7 +666,7 @@
 +++ b/tb/README.rst
 @@ -25,6 +25,10 @@
  ``frames``                      ``framing``, ``wide``, ``tall``, ``limits``, ``far``, ``wrap``, ``wrap_edge``, ``parts``, ``part_late``, ``part_early``, ``diagonal``, ``difference``, ``thirds``, ``steep``,          frame shapes, framing rules, ``CONTROL`` 0 and ``CODE_SIZE`` 31, a lattice dot 522 px from dot 0, nearly parallel vectors whose inverse exceeds 18 bits, the two limits of ``m``, a pass-1 peak at 7 times its vector, part boxes judged against the scanned peak and read around it after the k = 2 box has moved the peak, pass-1 peaks on the diagonal, on b - a and on 2a - b with a + b, a code at 39.9 degrees whose b must not give way to a + b,
-                                 ``sheared``, ``flat_det``, ``empty``                                                                                                                                                   a 6 x 6 code on a = (6, 4) and b = (-4, 6) px that decodes only when the two shortest pairs of each bank vote, vectors whose ``det`` of 2 overflows the reciprocal, frames without dots
+                                 ``sheared``, ``deep_bank``, ``deep_pick``, ``flat_det``, ``empty``                                                                                                                     a 6 x 6 code on a = (6, 4) and b = (-4, 6) px that decodes only when the two shortest pairs of each bank vote, a diagonal pair from lane 18 that belongs in bank 0, an upright pair from lane 22 that must outrank the diagonals of lanes 21 and 23 in the pick, vectors whose ``det`` of 2 overflows the reciprocal, frames without dots
  ``registers``                   blank frames of the testbench                                                                                                                                                          every address at reset, read-back of the settings, writes to read-only and unused addresses, the code-size limits, the wait for a busy list, ``STATUS`` bits, a setting written during a decode, a record held for 69,535 cycles
 +``overflow``                    frames of 512 drawn dots and lone dots after them                                                                                                                                      ``overflow_clear``, ``overflow_race`` and ``overflow_resets`` in turn
 +``overflow_clear``              frames of 512 drawn dots and lone dots after them                                                                                                                                      ``STATUS`` bit 2 at 0 with 512 dots and set by the 513th, read as 1 and then 0, kept through reads of other addresses, writes to ``STATUS``, further drops, a record, a frame and ``rst_reg_n``, and set by a drop during ``rst_reg_n``

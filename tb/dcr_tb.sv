@@ -1153,10 +1153,10 @@ module dcr_tb;
 
   // frame shapes and framing rules
   task automatic test_frames();
-    string names [17];
+    string names [19];
     bit ok;
     names = '{"framing", "wide", "tall", "limits", "far", "wrap", "wrap_edge", "parts", "part_late", "part_early", "diagonal",
-              "difference", "thirds", "steep", "sheared", "flat_det", "empty"};
+              "difference", "thirds", "steep", "sheared", "deep_bank", "deep_pick", "flat_det", "empty"};
     res_percent = 90;
     gap_percent = 5;
     foreach (names[i]) begin

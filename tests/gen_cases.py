@@ -1010,6 +1010,100 @@ def case_sheared():
     return case
 
 
+# Two rows of black pixels, the second under the first, in list order row by row.
+def two_rows(first, second, spacing, drop):
+    points = [(4 + spacing * k, 4) for k in range(first)]
+    points += [(4 + spacing * k, 4 + drop) for k in range(second)]
+    frame = dark_pixels((4 + spacing * (first - 1) + 8) // 4, 4 + drop + 5, points)
+    frame.note = "rows of %d and %d black pixels %d px apart, %d px between the rows" % (first, second, spacing, drop)
+    return frame, points
+
+
+# bank and pass-1 bin of the pair of dot n with its predecessor in a lane, by the model's vote rule
+def lane_pair(points, n, lane, settings):
+    m = n - 1 - lane
+    if m < 0:
+        return None
+    word = settings["VOTE_RANGE"]
+    _, _, events, _ = model.vote_pass([points[m], points[n]], 1, word & 0x1FF, (word >> 16) & 0x1FF, None, "A")
+    for bank in (0, 1):
+        if events[bank]:
+            return bank, events[bank][0][1]
+    return None
+
+
+def dot_votes(result, bank, n):
+    return [bin_index for dot, bin_index in result["passes"][0]["events"][bank] if dot == n]
+
+
+def check_order(name, result, drawn):
+    if [(x, y) for x, y, _ in result["points"]] != [(4 * x, 4 * y) for x, y in drawn]:
+        raise SystemExit("%s: the list does not hold the drawn dots in drawn order" % name)
+
+
+# Row 2 dot t sees dot t - 1 of row 1, 6 px left and 5 px up, in lane 18. Only the diagonals lie in
+# range, and both belong to bank 0.
+BANK_LANE = 18
+
+
+def far_bank(frame, result, settings, drawn):
+    check_order("deep_bank", result, drawn)
+    for t in range(1, BANK_LANE - 1):
+        n = BANK_LANE + t
+        pair = lane_pair(result["points"], n, BANK_LANE, settings)
+        if pair is None or pair[0] != 0 or pair[1] not in dot_votes(result, 0, n):
+            raise SystemExit("deep_bank: row 2 dot %d has no bank 0 vote from lane %d" % (t, BANK_LANE))
+    if result["passes"][0]["events"][1]:
+        raise SystemExit("deep_bank: bank 1 takes a vote")
+    return "lane %d votes (6, 5) px in bank 0 for %d dots, bank 1 empty" % (BANK_LANE, BANK_LANE - 2)
+
+
+def case_deep_bank():
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": vote_range(40, 44), "CODE_SIZE": 16}
+    case = Case("deep_bank", settings)
+    case.purpose = "diagonal pairs 6 px across and 5 px down that lane %d must place in bank 0" % BANK_LANE
+    frame, drawn = two_rows(BANK_LANE, BANK_LANE - 1, 6, 5)
+    case.report = lambda frame, result: far_bank(frame, result, settings, drawn)
+    case.frames.append(frame)
+    return case
+
+
+# Row 2 dot t sees row 1 dots t + 1, t and t - 1 in the three deepest lanes. All three pairs lie in
+# bank 1, the upright one is the shortest, and the two diagonals tie.
+def far_pick(frame, result, settings, drawn):
+    check_order("deep_pick", result, drawn)
+    depth = model.VOTE_DEPTH
+    row = depth - 1
+    upright = None
+    for t in range(1, row - 1):
+        n = row + t
+        pairs = [lane_pair(result["points"], n, lane, settings) for lane in (depth - 3, depth - 2, depth - 1)]
+        if any(pair is None or pair[0] != 1 for pair in pairs):
+            raise SystemExit("deep_pick: row 2 dot %d lacks a bank 1 pair in the deepest lanes" % t)
+        if dot_votes(result, 1, n) != [pairs[1][1], pairs[0][1]] or pairs[2][1] in pairs[:2]:
+            raise SystemExit("deep_pick: row 2 dot %d does not vote lanes %d and %d" % (t, depth - 2, depth - 3))
+        upright = pairs[1][1]
+    peak = result["passes"][0]["peaks"][1]
+    if peak[0] != upright:
+        raise SystemExit("deep_pick: bank 1 pass 1 peak at bin %d" % peak[0])
+    return "lanes %d and %d vote, lane %d does not, bank 1 pass 1 peak (0, 8) px with %d" % (
+        depth - 2, depth - 3, depth - 1, peak[1])
+
+
+def case_deep_pick():
+    settings = {"CONTROL": 3, "DETECT": model.RESET_SETTINGS["DETECT"],
+                "VOTE_RANGE": vote_range(32, 52), "CODE_SIZE": 16}
+    case = Case("deep_pick", settings)
+    depth = model.VOTE_DEPTH
+    case.purpose = ("pairs 8 px up from lane %d that must outrank the longer diagonals of lanes %d and %d in the "
+                    "pick" % (depth - 2, depth - 1, depth - 3))
+    frame, drawn = two_rows(depth - 1, depth - 1, 5, 8)
+    case.report = lambda frame, result: far_pick(frame, result, settings, drawn)
+    case.frames.append(frame)
+    return case
+
+
 # Names the sums and differences of the pass-1 peaks that are shorter than a bank's peak by |dx| + |dy|
 # of the bins and whose boxes are taken, but that the basis rounds leave out as longer.
 def kept_peaks(frame, result, settings):
@@ -1340,6 +1434,8 @@ def all_cases():
         case_part_early(),
         case_sheared(),
         case_longrange(),
+        case_deep_bank(),
+        case_deep_pick(),
     ]
 
 
