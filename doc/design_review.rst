@@ -78,10 +78,10 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Four-phase request and acknowledge levels that idle at 0, holding registers without reset, and minimum reset lengths that cover a whole handshake round trip.
      - ``resets`` (each reset alone with the port idle, after odd and even numbers of accesses: no register changes)
    * - R-3
-     - With the bank picked by an address bit, an upright code at 10 px pitch with a range that admits 20 px gives each dot's two vote cycles to (10, 0) and (20, 0), so (0, 10) gets no vote, the two strongest bins are parallel and a perfect code is not read. With the bank picked by direction, the first highest bin of pass 1 is still often another lattice vector: a multiple of a vector, because each bank counts the pitch and its double about equally, or a sum or difference such as ``a + b``, ``b - a`` or ``2a - b``, which the reset ``VOTE_RANGE`` admits for codes up to about 9 px and which a turned code puts close to a row or into the bank of a vector. Most such decodes end with status ``size``.
+     - With the bank picked by an address bit, an upright code at 10 px pitch with a range that admits 20 px gives each dot's two vote cycles to (10, 0) and (20, 0), so (0, 10) gets no vote, the two strongest bins are parallel and a perfect code is not read. With the bank picked by direction, the first highest bin of pass 1 is still often another lattice vector: a multiple of a vector, because each bank counts the pitch and its double about equally, or a sum or difference such as ``a + b``, ``b - a`` or ``2a - b``, which the reset ``VOTE_RANGE`` admits for codes up to about 9 px and which a turned code puts close to a row or into the bank of a vector. Most such decodes end with status ``size``. Where each bank counts the first two qualified pairs in list order, a range of 6 to 24 px gives a 6 by 6 code on a = (6, 4) and b = (-4, 6) px 10 votes at ``a - b`` and 3 at ``a`` in bank 0, and the decode ends with status ``size`` on a sheared basis.
      - high
-     - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote. In pass 1 each bank's peak then moves to the box of its k-th part (k from 2 to 7), and then through two basis rounds to the box of the shortest of the sums, differences, halves and thirds of the two banks' peaks, and of ``(2P + Q) / 5`` and ``(2P - Q) / 5``, by Euclidean length (specification, section Peak and vector). A box is the candidate bin and its eight neighbours, and it is taken where it holds at least half the peak's count. By the reference model (``python3 tests/peak_trials.py``), upright codes at 10 px with half their sites dark are read 205, 296 and 300 of 300 times at ``VOTE_RANGE`` 30 to 84 by the scanned peak, the part bins and both steps. 16 by 16 codes at 6 to 9 px under the reset ``VOTE_RANGE`` are read 996 to 1,000 of 1,000 times in each band of turn from 0 to 40 degrees and 845 times at 40 to 45 degrees, as often or more often than under a range of the neighbours alone, and no decode carries wrong bits.
-     - ``codes`` with cases ``rowvote``, ``double10`` (that code with half its sites dark), ``double7`` (at 7 px under the reset ``VOTE_RANGE``), ``turned`` (16 by 16 codes turned a few degrees), ``angled`` (16 by 16 codes turned 12 to 38 degrees) and ``angled10`` (at 10 px, 37.5 and 38.5 degrees, ``VOTE_RANGE`` 30 to 90), and ``frames`` with cases ``diagonal`` (an upright 6 by 6 code at 7 px whose bank 0 peaks on (7, 7)), ``difference`` (a 6 by 6 code whose bank 1 peaks on b - a), ``thirds`` (a 6 by 6 code turned 23 degrees whose banks peak on 2a - b and a + b) and ``steep`` (a 6 by 6 code turned 39.9 degrees whose a + b is shorter than b by ``|dx| + |dy|`` of the bins), each decoded and compared with the model
+     - The bank is picked by the direction of the displacement, so row neighbours never take a column neighbour's vote. Each bank counts a dot's two shortest qualified pairs by the key ``(2 max(|dx|, |dy|) + min(|dx|, |dy|)) >> 3``, not the two nearest in list order, because in raster order a turned code's nearest predecessors lie along vectors that span fewer lines, such as ``a - b`` and ``2a - b``, which under a range of more than about three pitches took both votes from the code's own vector. In pass 1 each bank's peak then moves to the box of its k-th part (k from 2 to 7), and then through two basis rounds to the box of the shortest of the sums, differences, halves and thirds of the two banks' peaks, and of ``(2P + Q) / 5`` and ``(2P - Q) / 5``, by Euclidean length (specification, sections Vote pass and Peak and vector). A box is the candidate bin and its eight neighbours, and it is taken where it holds at least half the peak's count. By the reference model (``python3 tests/peak_trials.py``), upright codes at 10 px with half their sites dark are read 192, 222 and 300 of 300 times at ``VOTE_RANGE`` 30 to 84 by the scanned peak, the part bins and both steps. 16 by 16 codes at 6 to 9 px under the reset ``VOTE_RANGE`` are read 996 to 1,000 of 1,000 times in each band of turn from 0 to 40 degrees, and at 6 to 7 px under 6 to 24 px 996 to 998 times (923 to 996 with the list-order vote). At 40 to 45 degrees they are read 839 times at 6 to 9 px (845 with the list-order vote, 783 under a range of the neighbours alone) and 807 times at 6 to 7 px under 6 to 24 px.
+     - ``codes`` with cases ``rowvote``, ``double10`` (that code with half its sites dark), ``double7`` (at 7 px under the reset ``VOTE_RANGE``), ``turned`` (16 by 16 codes turned a few degrees), ``angled`` (16 by 16 codes turned 12 to 38 degrees) and ``angled10`` (at 10 px, 37.5 and 38.5 degrees, ``VOTE_RANGE`` 30 to 90), and ``frames`` with cases ``diagonal`` (an upright 6 by 6 code at 7 px whose bank 0 peaks on (7, 7)), ``difference`` (a 6 by 6 code whose bank 1 peaks on b - a), ``thirds`` (a 6 by 6 code turned 23 degrees whose banks peak on 2a - b and a + b), ``steep`` (a 6 by 6 code turned 39.9 degrees whose a + b is shorter than b by ``|dx| + |dy|`` of the bins) and ``sheared`` (a 6 by 6 code at 7.2 px turned 33.7 degrees under 6 to 24 px, whose bank 0 peaked on a - b with the list-order vote), and ``codes`` with ``longrange`` (16 by 16 codes of 6 to 7 px turned 13 to 39 degrees under 6 to 24 px), each decoded and compared with the model
 
 Revision B
 ----------

@@ -152,25 +152,30 @@ random     16      3          1.2 to 1.5  220 of 400       0
 random     8       3          1.2 to 1.5  345 of 400       0
 =========  ======  =========  ==========  ===============  ==============
 
-With the pass-1 search, a range that also admits multiples, sums or differences of the vectors, as the reset ``VOTE_RANGE`` does for codes of 6 to 9 px, reads 16 by 16 codes with a spread of 0.6 to 0.8 px about as well as a range of the neighbours alone. The reference model gives these rates (``python3 tests/peak_trials.py``) on frames drawn in the same way, with three passes and a spread of 0.8 px for the upright codes and 0.6 to 0.8 px for the turned ones, turned either way. The columns give the scanned peak alone, the part bins alone, both steps, and both steps under a ``VOTE_RANGE`` of 0.8 to 1.4 pitches, which admits the neighbours alone. One decode in the last column (10 px, 40 to 45 degrees) carries wrong bits and no other does. Most codes that both steps miss are turned by 40 to 45 degrees, where both vectors lie close to the banks' boundary, and they end with status ``size``, ``orientation`` or ``no lattice``.
+With the pass-1 search and the shortest-pair vote, a range that also admits multiples, sums or differences of the vectors reads 16 by 16 codes with a spread of 0.6 to 0.8 px about as well as a range of the neighbours alone. That holds for the reset ``VOTE_RANGE`` at 6 to 9 px, for 30 to 90 quarter pixels at 10 px and for 6 to 24 px at 6 to 7 px. The reference model gives these rates (``python3 tests/peak_trials.py``) on frames drawn in the same way, with three passes and a spread of 0.8 px for the upright codes and 0.6 to 0.8 px for the turned ones, turned either way. The columns give the scanned peak alone, the part bins alone and both steps, all with the shortest-pair vote, then both steps with the two nearest pairs in list order voting, and both steps under a ``VOTE_RANGE`` of 0.8 to 1.4 pitches, which admits the neighbours alone. Most codes that both steps miss are turned by 40 to 45 degrees, where both vectors lie close to the banks' boundary, and they end with status ``size``, ``orientation`` or ``no lattice``. There the shortest-pair vote reads 6 codes fewer than list order at 6 to 9 px under the reset range (839 against 845, 15 more of its misses end with ``no lattice``) and more at 10 px and at 6 to 7 px. One decode of the 6 to 7 px codes at 40 to 45 degrees carries wrong bits in each of the last three columns, and one at 10 px under the neighbours' range. No other decode does.
 
-======================================  ======================  =====  ============  =========  ==========  =================
-code                                    ``VOTE_RANGE``, 1/4 px  codes  scanned peak  part bins  both steps  neighbours' range
-======================================  ======================  =====  ============  =========  ==========  =================
-upright, 10 px, half the sites dark     30 to 90                300    205           296        300         300
-upright, 10 px, half the sites dark     30 to 84                300    205           296        300         300
-upright, 7 px, half the sites dark      24 to 72 (reset)        300    197           293        299         299
-upright, 7 px, 30 to 45% of sites dark  24 to 72 (reset)        300    135           267        297         297
-turned 0 to 10 degrees, 6 to 9 px       24 to 72 (reset)        1,000  393           572        997         997
-turned 10 to 20 degrees, 6 to 9 px      24 to 72 (reset)        1,000  409           469        999         999
-turned 20 to 30 degrees, 6 to 9 px      24 to 72 (reset)        1,000  328           333        996         996
-turned 30 to 35 degrees, 6 to 9 px      24 to 72 (reset)        1,000  287           287        1,000       999
-turned 35 to 40 degrees, 6 to 9 px      24 to 72 (reset)        1,000  296           302        998         989
-turned 40 to 45 degrees, 6 to 9 px      24 to 72 (reset)        1,000  226           231        845         783
-turned 30 to 35 degrees, 10 px          30 to 90                1,000  709           709        1,000       1,000
-turned 35 to 40 degrees, 10 px          30 to 90                1,000  333           333        1,000       991
-turned 40 to 45 degrees, 10 px          30 to 90                1,000  347           347        908         687
-======================================  ======================  =====  ============  =========  ==========  =================
+======================================  ======================  =====  ============  =========  ==========  ==========  =================
+code                                    ``VOTE_RANGE``, 1/4 px  codes  scanned peak  part bins  both steps  list order  neighbours' range
+======================================  ======================  =====  ============  =========  ==========  ==========  =================
+upright, 10 px, half the sites dark     30 to 90                300    192           222        300         300         300
+upright, 10 px, half the sites dark     30 to 84                300    192           222        300         300         300
+upright, 7 px, half the sites dark      24 to 72 (reset)        300    176           207        299         299         299
+upright, 7 px, 30 to 45% of sites dark  24 to 72 (reset)        300    135           193        297         297         297
+turned 0 to 10 degrees, 6 to 9 px       24 to 72 (reset)        1,000  414           453        997         997         997
+turned 10 to 20 degrees, 6 to 9 px      24 to 72 (reset)        1,000  389           414        999         999         999
+turned 20 to 30 degrees, 6 to 9 px      24 to 72 (reset)        1,000  380           391        996         996         996
+turned 30 to 35 degrees, 6 to 9 px      24 to 72 (reset)        1,000  442           444        1,000       1,000       999
+turned 35 to 40 degrees, 6 to 9 px      24 to 72 (reset)        1,000  347           357        998         998         989
+turned 40 to 45 degrees, 6 to 9 px      24 to 72 (reset)        1,000  300           312        839         845         783
+turned 30 to 35 degrees, 10 px          30 to 90                1,000  709           709        1,000       1,000       1,000
+turned 35 to 40 degrees, 10 px          30 to 90                1,000  333           333        1,000       1,000       991
+turned 40 to 45 degrees, 10 px          30 to 90                1,000  406           406        916         908         687
+turned 0 to 10 degrees, 6 to 7 px       24 to 96                1,000  414           465        996         996         996
+turned 10 to 20 degrees, 6 to 7 px      24 to 96                1,000  363           416        997         962         997
+turned 20 to 30 degrees, 6 to 7 px      24 to 96                1,000  365           397        998         993         998
+turned 30 to 40 degrees, 6 to 7 px      24 to 96                1,000  373           408        998         923         984
+turned 40 to 45 degrees, 6 to 7 px      24 to 96                1,000  248           315        807         785         692
+======================================  ======================  =====  ============  =========  ==========  ==========  =================
 
 Lattice inverse
 ~~~~~~~~~~~~~~~
