@@ -334,11 +334,20 @@ module dcr_tb;
       $rose(reg_ack) |-> reg_req;
   endproperty
 
+  // Only rst_reg_n may drop an acknowledge early. Under rst_n it must stay high until reg_req falls.
+  property ack_until_release;
+    @(posedge clk_reg) disable iff (!rst_reg_n)
+      (reg_ack && reg_req) |=> reg_ack;
+  endproperty
+
   assert property (read_data_held)
     else fail("reg_rdata changed while reg_ack was high");
 
   assert property (ack_after_request)
     else fail("reg_ack rose without reg_req");
+
+  assert property (ack_until_release)
+    else fail("reg_ack fell while reg_req was high");
 
   // watch the register port through resets
   // The clk_reg side learns of rst_n through a two-flop level synchronizer, so an
@@ -432,11 +441,16 @@ module dcr_tb;
   endtask
 
   // register access
+  // The host keeps reg_req high for 1 to request_hold_limit cycles after it sees reg_ack,
+  // so that a port that starts again under a held request also shows in the results.
+  localparam int REQUEST_HOLD_LIMIT = 6;
   realtime last_ack_time = 0.0;
+  int request_hold_limit = REQUEST_HOLD_LIMIT;
 
   task automatic reg_access(input logic write, input logic [4:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit acked);
     int waited;
+    int hold;
     acked = 1'b0;
     rdata = 32'd0;
 
@@ -460,10 +474,13 @@ module dcr_tb;
         acked = 1'b1;
         rdata = reg_rdata;
         last_ack_time = $realtime;
-        tick_reg();
-        if (!rst_reg_n) begin
-          reg_req = 1'b0;
-          return;
+        hold = 1 + random_below(request_hold_limit);
+        repeat (hold) begin
+          tick_reg();
+          if (!rst_reg_n) begin
+            reg_req = 1'b0;
+            return;
+          end
         end
       end else begin
         waited++;
@@ -1063,8 +1080,10 @@ module dcr_tb;
           end
           begin
             // wait for the end of frame, and start a clk_reg cycle later with each decode
+            // Poll with a one-cycle hold of reg_req, the read rate at which the stale-peak figures were measured.
             while (frames_ended == frames_before) tick_reg();
             repeat ((round * case_frames + frame) % 12) tick_reg();
+            request_hold_limit = 1;
             pass = 0;
             half = 0;
             seen = '{1'b0, 1'b0};
@@ -1083,6 +1102,7 @@ module dcr_tb;
             end
           end
         join
+        request_hold_limit = REQUEST_HOLD_LIMIT;
         sequence_number++;
 
         // judge every read by the values after the record
@@ -1636,6 +1656,8 @@ module dcr_tb;
     reg_expect("FRAMES kept through rst_reg_n", ADDR_FRAMES, 32'd2);
 
     // sweep rst_reg_n over a write and a read
+    // The sweeps step the reset over the cycles of an access with a one-cycle hold of reg_req.
+    request_hold_limit = 1;
     reg_write(ADDR_CONTROL, 32'd2);
     reg_write(ADDR_CODE_SIZE, 32'd11);
     sweep_register_reset(1'b1);
@@ -1644,6 +1666,7 @@ module dcr_tb;
     // sweep rst_n over a write and a read
     sweep_main_reset(1'b1);
     sweep_main_reset(1'b0);
+    request_hold_limit = REQUEST_HOLD_LIMIT;
 
     // reset both domains from random states
     for (int trial = 0; trial < 3; trial++) begin
