@@ -38,15 +38,15 @@ REPORT_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/report_place.t
 STITCH_INPUTS := $(BUILD)/3_place.odb $(DCR_SDC) $(SETUP) $(FLOW)/stitch.tcl
 CLOCK_INPUTS := $(BUILD)/3_stitch.odb $(DCR_SDC) $(SETUP) $(FLOW)/clock.tcl $(LIB)/walls.tcl
 HOLD_INPUTS := $(BUILD)/4_1_clock.odb constraints/dcr_shift.sdc $(SETUP) $(FLOW)/hold.tcl
-ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl $(LIB)/detours.tcl $(LIB)/walls.tcl
+ROUTE_INPUTS := $(BUILD)/4_clock.odb $(DCR_SDC) $(SETUP) $(FLOW)/route.tcl $(LIB)/detours.tcl $(LIB)/walls.tcl $(LIB)/diodes.tcl
 DETAIL_INPUTS := $(BUILD)/5_1_global_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/detail_route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
-ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+ECO_INPUTS := $(BUILD)/5_route.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(LIB)/diodes.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
+ECO2_INPUTS := $(BUILD)/6_0_eco.odb $(DCR_SDC) $(SETUP) $(FLOW)/eco.tcl $(LIB)/walls.tcl $(LIB)/diodes.tcl $(FLOW)/extract.tcl $(LIB)/extract.tcl
 ANTENNA_INPUTS := $(BUILD)/6_1_eco.odb $(SETUP) $(FLOW)/antenna.tcl
 FINAL_INPUTS := $(BUILD)/final.odb $(DCR_SDC) $(SETUP) $(FLOW)/final.tcl $(LIB)/extract.tcl $(LIB)/stream.py $(LIB)/picture.py
 VIEWS_INPUTS := $(BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b signoff-flag signoff-revb revb-build-b revb-build-flag revb-signoff congestion-map detour-units clean force
+.PHONY: all synth floorplan place stitch clock route final views ci-flow checks signoff signoff-a signoff-b signoff-flag signoff-revb revb-build-b revb-build-flag revb-signoff antenna-b antenna-flag congestion-map detour-units clean force
 
 all: place
 
@@ -169,7 +169,7 @@ $(STAMPS)/views.sum: $(BUILD)/final.gds
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 CHECKS := check-xrtl check-xsynth check-xfinal check-clock check-spares check-top-metal check-floorplan check-scan
 
-checks: $(CHECKS)
+checks: $(CHECKS) check-antenna
 
 check-xrtl:
 	python3 scripts/reset_xcheck.py
@@ -196,7 +196,20 @@ check-floorplan:
 check-scan:
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt
 
-.PHONY: $(CHECKS)
+# Antenna ratios of the GDS with the SRAMs' own wires and gates, which
+# the router's check does not see. It takes about half an hour, so make
+# signoff runs it beside the sign-off runs.
+ANTENNA_THREADS ?= 2
+
+check-antenna:
+	python3 scripts/check_antenna_strict.py $(BUILD)/final.gds --out $(BUILD)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# Show the strict check failing on a Metal2 plate whose diode joins it only
+# through Metal3, and passing once the diode joins it on Metal2
+antenna-self-test:
+	python3 scripts/check_antenna_strict.py --self-test --out build/antenna_self_test --threads 1
+
+.PHONY: $(CHECKS) check-antenna antenna-self-test
 
 # Rebuild every stage from the committed files, then judge the result:
 # revision A, the full revision B and the variant with the overflow flag
@@ -214,13 +227,13 @@ SIGNOFF_RUN = python3 $(LIB)/peak_memory.py --slots $(SIGNOFF_SLOTS) --lock-dir 
 signoff:
 	rm -rf $(BUILD) $(REVB_DIR) $(REVB_FLAG_DIR) build/signoff_slots
 	$(MAKE) final views
-	$(MAKE) -j2 signoff-a signoff-revb
+	$(MAKE) -k -j3 signoff-a signoff-revb check-antenna
 
 signoff-a:
 	status=0; \
 	$(SIGNOFF_RUN) $(DESIGN) -- signoff run signoff/$(DESIGN).toml --record > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|memory)" $(LOGS)/signoff.log; \
-	$(MAKE) -k checks > $(LOGS)/checks.log 2>&1 || status=1; \
+	$(MAKE) -k $(CHECKS) > $(LOGS)/checks.log 2>&1 || status=1; \
 	grep -E "PASS|FAIL" $(LOGS)/checks.log; \
 	exit $$status
 
@@ -233,7 +246,13 @@ REVB_THREADS := $(shell echo $$(( ($(DCR_THREADS) + 1) / 2 )))
 
 signoff-revb:
 	$(MAKE) -j2 revb-build-b revb-build-flag
-	$(MAKE) -j2 signoff-b signoff-flag
+	$(MAKE) -k -j4 signoff-b signoff-flag antenna-b antenna-flag
+
+antenna-b:
+	$(MAKE) check-revb-antenna
+
+antenna-flag:
+	$(MAKE) $(FLAG_ONLY) check-revb-antenna
 
 revb-build-b:
 	$(MAKE) -o $(BUILD)/final.gds DCR_THREADS=$(REVB_THREADS) revb-synth revb-final revb-views
@@ -256,7 +275,7 @@ revb-signoff:
 	status=0; \
 	$(SIGNOFF_RUN) $(REVB_LEVEL) -- signoff run signoff/$(DESIGN)_revb.toml -D level=$(REVB_LEVEL) -D revb=$(REVB_DIR) --record 2>&1 \
 	  | tee $(REVB_DIR)/dcr/logs/signoff.log || status=1; \
-	$(MAKE) -k revb-checks 2>&1 | tee $(REVB_DIR)/dcr/logs/checks.log || status=1; \
+	$(MAKE) -k $(REVB_CHECKS) 2>&1 | tee $(REVB_DIR)/dcr/logs/checks.log || status=1; \
 	exit $$status
 
 # Sort the global route's detour list by driving unit, and fail on a

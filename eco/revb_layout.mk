@@ -10,11 +10,12 @@ REVB_ECO_INPUTS = $(BUILD)/final.odb $(BUILD)/final.gds eco/revb.tcl $(foreach c
   $(DCR_SDC) $(SETUP) $(LIB)/extract.tcl $(LIB)/stream.py
 REVB_VIEWS_INPUTS = $(REVB_BUILD)/final.gds $(DCR_SDC) $(SETUP) $(FLOW)/views.tcl
 
-.PHONY: revb-final revb-views revb-checks check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
+.PHONY: revb-final revb-views revb-checks check-revb-antenna check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
 
 revb-final: $(REVB_BUILD)/final.gds
 revb-views: $(REVB_BUILD)/views/dcr_top.lef
-revb-checks: check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
+REVB_CHECKS := check-base-xor check-revb-spares check-revb-xrtl check-revb-xsynth check-revb-xfinal check-revb-scan
+revb-checks: $(REVB_CHECKS) check-revb-antenna
 
 # Hash the inputs together with the selected changes, so that the ECO runs
 # again for another variant as well as for new content
@@ -55,6 +56,10 @@ check-revb-spares:
 	  before=$(REVB_BUILD)/$$change.odb; \
 	done; \
 	exit $$status
+
+# Strict antenna check of the ECO's GDS
+check-revb-antenna:
+	python3 scripts/check_antenna_strict.py $(REVB_BUILD)/final.gds --out $(REVB_BUILD)/antenna_strict --threads $(ANTENNA_THREADS)
 
 # Reset X-check of the patched RTL, its synthesis and the ECO netlist
 check-revb-xrtl:

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/walls.tcl
+source $flow_root/lib/diodes.tcl
 
 # The ECO runs in two rounds, each a stage of its own. Buffers that a
 # round adds drive nets without parasitics until the next extraction, so
@@ -56,6 +57,7 @@ split_limit_misses $split_slew_limit $split_cap_limit $split_long_cap_limit $spl
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 move_new_buffers $before eco
+protect_macro_nets $antenna_cell $macro_halo $row_height
 
 # Give the repair's new buffers a medium drive at least. The repairs size a
 # new buffer for the wire that their estimate sees, and on the routed

@@ -5,6 +5,7 @@ source $flow_root/lib/load.tcl
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/detours.tcl
 source $flow_root/lib/walls.tcl
+source $flow_root/lib/diodes.tcl
 
 set ::clock_tree_built 1
 open_stage 4_clock
@@ -15,6 +16,12 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Put diodes at the SRAM edges ahead of the first route
+protect_macro_nets $antenna_cell $macro_halo $row_height
+detailed_placement
+check_placement -verbose
+global_connect
 
 # Stop on any overflow, so that detailed routing starts only from clean guides
 global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/route_congestion.rpt
@@ -48,6 +55,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 move_new_buffers $before route
 global_route -start_incremental
+protect_macro_nets $antenna_cell $macro_halo $row_height
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
 
