@@ -366,3 +366,73 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 1 antenna violation
      - 
      - ``release-1.7.rst``
+   * - place-37a
+     - 
+     - ``make place`` in the project's checkout at 8 threads, vote key and bank compare in the range-test stage (not committed)
+     - -0.650 (placement estimate, 18 failing)
+     - 
+     - 
+     - 
+     - 
+     - 0.982 (55.4%, 71,725 cells in synthesis)
+     - ``release-1.8.rst``
+   * - place-37b
+     - 
+     - as ``place-37a``, bank and key a stage earlier with the displacement (not committed)
+     - -0.008 (placement estimate, 5 failing)
+     - 
+     - 
+     - 
+     - 
+     - 1.023 (56.5%, 74,778 cells)
+     - ``release-1.8.rst``
+   * - place-37
+     - 29e7b16
+     - as ``place-37a``, bank a stage earlier and the key beside the range test, orders of the first two pick rounds registered
+     - +0.215 (placement estimate)
+     - 0.0
+     - 
+     - 
+     - 
+     - 1.001 (55.4%, 73,099 cells)
+     - ``release-1.8.rst``
+   * - release-1.8a
+     - 6667a77
+     - ``make signoff`` from a fresh clone, stopped after 674 s by the clock stage's own error on an SRAM lead of 1.025 ns against 1.113 ns with a tolerance of 0.05 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-1.8.rst``
+   * - release-1.8b
+     - d3470a6
+     - ``make signoff`` from a fresh clone, stopped by hand in its clock stage after about 9 minutes, to take in two new cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-1.8.rst``
+   * - release-1.8
+     - 8cf9d85
+     - ``make signoff`` from a fresh clone, 12,870 s: all three levels SIGNOFF OPEN on the locked ``rowvote`` word alone; skew, SRAM lead, delay-cell bar and utilization missed
+     - +0.409 (sign-off, slow)
+     - 0.0
+     - +0.096 (sign-off, fast)
+     - 0 at global route
+     - 0 (DRC, LVS, router, antenna)
+     - 1.282 (57.0%)
+     - ``release-1.8.rst``
+   * - mutants-37
+     - 8cf9d85
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on a scratch copy whose ``rowvote`` expectation was written again by the generator: coverage passes, survivors 7, 24, 92, 95 and 102 (28 of 30, 17 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-1.8.rst``

@@ -10,14 +10,14 @@ Routing corridor (finding L-11)
 
 The line stack stands 120 um east of the core's west edge (plan section Routing corridor, review rows CR-1 to CR-4). The nets that route over 1.5 times their HPWL and more than 200 um longer were listed by ``flow/dcr/judge_route.tcl`` (``flow/lib/detours.tcl``) on a global route of the stitched database, before the clock tree, and by ``flow/dcr/route.tcl`` at the flow's global route on the tree database. The lists are in ``runs/detours/``. A net counts as crossing the stack where ``flow/lib/stack_crossings.py`` finds its pins in two zones west of the stack's east end.
 
-==========================  ==========  ===============  ===================  ==================  ===================================
-global route                nets listed  across the stack  their extra length  worst setup (ns)   slew and load misses
-==========================  ==========  ===============  ===================  ==================  ===================================
-release-1.1, before tree    504          167               248 mm              -0.355 (ideal)      19 and 2
-release-1.2, before tree    348          86                152 mm              -0.495 (ideal)      10 and 1
-release-1.1, tree, flow     486          179               162 mm              -0.515              24 and 5 before repair
-release-1.2, tree, flow     335          87                51 mm               -0.764              8 and 1 before repair
-==========================  ==========  ===============  ===================  ==================  ===================================
+========================  ===========  ================  ==================  ================  ======================
+global route              nets listed  across the stack  their extra length  worst setup (ns)  slew and load misses
+========================  ===========  ================  ==================  ================  ======================
+release-1.1, before tree  504          167               248 mm              -0.355 (ideal)    19 and 2
+release-1.2, before tree  348          86                152 mm              -0.495 (ideal)    10 and 1
+release-1.1, tree, flow   486          179               162 mm              -0.515            24 and 5 before repair
+release-1.2, tree, flow   335          87                51 mm               -0.764            8 and 1 before repair
+========================  ===========  ================  ==================  ================  ======================
 
 The extra length of the nets before the tree includes the unbuilt clock nets. After the flow's repair at the global route, release 1.2 read +0.050 ns and no slew or load miss (release 1.1: -0.168 ns, 4 slew misses). The corridor took the dot lists' corner nets and the pixel unit's nets off the list (``dots0`` ``A_ADDR[6]`` and ``u_pix_in.hand_num_q`` among them). It did not take off the nets between the two channels: their cells stand in the middle of the stack, and both ends are about equally far (review row CR-1). ``u_linebuf.read_addr[7]`` still routes 1,325 um globally against 451 um of HPWL. Holding the channels' input registers towards the corridor took those nets off the list on a global route, but cost the pixel inputs 0.74 ns before repair, and was not kept.
 
@@ -42,17 +42,17 @@ Flow
    final: 75558 cells, 1147281 um2, utilization 53.4%
    final: extracted, worst setup -0.282 ns, total -1.1 ns, worst hold 0.080 ns
 
-=========================  ==================================================================
-step                       result (slow, functional mode)
-=========================  ==================================================================
-placement                  +0.081 ns after resizing, 0 global-route overflow
-global route               -0.764 ns before repair, +0.050 ns after repair and antennas
-detailed route             0 markers
-ECO round 1                144 cells (40 splits at macro corners), 286 nets rerouted, 0 markers
-ECO round 2                25 cells (3 splits), 43 nets rerouted, 0 markers
-flow extraction            -0.282 ns setup (total -1.1 ns), +0.080 ns hold
-sign-off                   -0.060 ns setup (2 endpoints), +0.094 ns hold (fast)
-=========================  ==================================================================
+===============  ====================================================================
+step             result (slow, functional mode)
+===============  ====================================================================
+placement        +0.081 ns after resizing, 0 global-route overflow
+global route     -0.764 ns before repair, +0.050 ns after repair and antennas
+detailed route   0 markers
+ECO round 1      144 cells (40 splits at macro corners), 286 nets rerouted, 0 markers
+ECO round 2      25 cells (3 splits), 43 nets rerouted, 0 markers
+flow extraction  -0.282 ns setup (total -1.1 ns), +0.080 ns hold
+sign-off         -0.060 ns setup (2 endpoints), +0.094 ns hold (fast)
+===============  ====================================================================
 
 Global-route congestion at the tree stage: Metal2 44.9%, Metal3 46.7%, Metal4 14.9%, Metal5 15.1% of their resources, no overflow on any layer.
 
@@ -118,18 +118,18 @@ Both variants were built on revision A's final database by the ECO scripts as co
    SIGNOFF FAIL dcr_revb (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
    SIGNOFF FAIL dcr_revb_flag (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
 
-==========================  ==========================================  ==========================================
-item                        ``dcr_revb`` (both changes)                  ``dcr_revb_flag`` (overflow flag alone)
-==========================  ==========================================  ==========================================
-``frozen``                  7 of 7 pass                                  7 of 7 pass
-bench, gate-level runs      16 and 24 items pass                         16 and 24 items pass
-``equiv``, ``rtl``          pass                                         pass
-DRC, LVS                    pass (2,100 s, 786 s)                        pass (2,216 s, 840 s)
-slack, electrical           fail, as revision A (-0.060 ns, 309.8 fF)    fail, as revision A (-0.060 ns, 309.8 fF)
-base-layer XOR              empty on 5 layers                            empty on 5 layers
-spare cells used            2 (strong pair) and 5 (flag)                 5
-record                      14 figures in ``runs/signoff.csv``           14 figures in ``runs/signoff.csv``
-==========================  ==========================================  ==========================================
+======================  =========================================  =========================================
+item                    ``dcr_revb`` (both changes)                ``dcr_revb_flag`` (overflow flag alone)
+======================  =========================================  =========================================
+``frozen``              7 of 7 pass                                7 of 7 pass
+bench, gate-level runs  16 and 24 items pass                       16 and 24 items pass
+``equiv``, ``rtl``      pass                                       pass
+DRC, LVS                pass (2,100 s, 786 s)                      pass (2,216 s, 840 s)
+slack, electrical       fail, as revision A (-0.060 ns, 309.8 fF)  fail, as revision A (-0.060 ns, 309.8 fF)
+base-layer XOR          empty on 5 layers                          empty on 5 layers
+spare cells used        2 (strong pair) and 5 (flag)               5
+record                  14 figures in ``runs/signoff.csv``         14 figures in ``runs/signoff.csv``
+======================  =========================================  =========================================
 
 The metal changes touch neither failing path, so each variant inherits revision A's two misses and passes everything else.
 

@@ -8,16 +8,16 @@ Congestion at the lower channel
 
 All 66 overflowing tiles of ``route-3`` lay in the east end of the lower line channel, between ``line0`` and ``line1`` (x 530 to 712 um, y 532 to 684 um), and the rest of the die had none. A count of the nets with a pin inside that channel and a pin outside it, on ``route-3``'s tree database, showed why:
 
-==========================================  ==============  ==============
-nets leaving the channel                    lower channel   upper channel
-==========================================  ==============  ==============
-all                                         316             178
-``u_linebuf.out_q`` (SRAM output registers)  54              58
-row rotation outputs ``rows_data``          44              0
-window registers ``win_pixels``             25              0
-write data ``beat_data`` and its buffers    55              0
-tie nets                                    14              6
-==========================================  ==============  ==============
+===========================================  =============  =============
+nets leaving the channel                     lower channel  upper channel
+===========================================  =============  =============
+all                                          316            178
+``u_linebuf.out_q`` (SRAM output registers)  54             58
+row rotation outputs ``rows_data``           44             0
+window registers ``win_pixels``              25             0
+write data ``beat_data`` and its buffers     55             0
+tie nets                                     14             6
+===========================================  =============  =============
 
 The placer had put the row rotation and the window's first registers inside the lower channel, so their 128 outputs left it again, and the write data and read address for the upper channel passed through the same mouth. The capacity of that mouth is about 290 horizontal tracks on Metal3 and Metal5. The output registers were not at their SRAM pins either, as the plan asks.
 
@@ -30,16 +30,16 @@ The placement stage now holds three groups during global placement and releases 
    Total          2125336        548929           25.83%             0 /  0 /  0
    route: global route done without overflow
 
-======================================  ===========  ===========
-figure                                  ``route-3``  ``route-4``
-======================================  ===========  ===========
-global-route overflow (tracks)          72           0
-nets leaving the lower channel          316          229 (32 of them the pixel port nets)
-diodes placed before routing            2,410        0
-first detailed route, markers left      5 to 14      0 at iteration 5
-antenna nets after the first route      not reached  147, 0 after one repair
-ECO detailed route, markers left        7 (stopped)  0
-======================================  ===========  ===========
+==================================  ===========  ====================================
+figure                              ``route-3``  ``route-4``
+==================================  ===========  ====================================
+global-route overflow (tracks)      72           0
+nets leaving the lower channel      316          229 (32 of them the pixel port nets)
+diodes placed before routing        2,410        0
+first detailed route, markers left  5 to 14      0 at iteration 5
+antenna nets after the first route  not reached  147, 0 after one repair
+ECO detailed route, markers left    7 (stopped)  0
+==================================  ===========  ====================================
 
 ``route-3-congestion.png`` and ``route-4-congestion.png`` are the global-route heat maps (``make congestion-map``) of the two tree databases: blue under 40% of a tile's capacity, green to 70%, yellow to 90%, red to 100%, white over it. The SRAMs read as full, because they block Metal1 to Metal4. In ``route-4`` the hottest tiles lie in the block of held cells east of the stack, at up to 100%.
 
