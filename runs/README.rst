@@ -436,3 +436,23 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 
      - 
      - ``release-1.8.rst``
+   * - route-40
+     - a90b751
+     - the strict antenna check on ``release-1.9``'s routed database before the ECO rounds, streamed by hand (6 threads, 1,294 s): no SRAM net, one standard-cell net at a Metal2 ratio of 219.3 that ``check_antennas`` also reported
+     - 
+     - 
+     - 
+     - 
+     - 1 antenna net (strict deck and router)
+     - 
+     - ``release-1.9.rst``
+   * - release-1.9
+     - a90b751
+     - ``make signoff`` from a fresh clone, 11,123 s: all three levels SIGNOFF OPEN on the locked ``rowvote`` word alone; strict antenna check 0 markers at all three levels; skew, SRAM lead, delay-cell bar and utilization missed
+     - +0.268 (sign-off, slow)
+     - 0.0
+     - +0.096 (sign-off, fast)
+     - 0 at global route
+     - 0 (DRC, LVS, router, antenna, strict antenna deck)
+     - 1.289 (57.1%)
+     - ``release-1.9.rst``
