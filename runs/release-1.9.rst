@@ -85,4 +85,4 @@ The testbench now asserts that ``reg_ack`` falls only after ``reg_req`` has fall
 Not checked
 -----------
 
-The strict deck reads the kit's cell and SRAM layouts as the kit gives them, and it was run on the final GDS of each level and once on the routed database before the ECO rounds. It was not run on the intermediate databases of the ECO rounds. Local CI ran on ``a90b751`` with no ``../shared`` beside its clone at the start, so its lock step reported N/A there.
+The strict deck reads the kit's cell and SRAM layouts as the kit gives them, and it was run on the final GDS of each level and once on the routed database before the ECO rounds. It was not run on the intermediate databases of the ECO rounds. Local CI (``.ci/run`` with an empty HOME on a clean clone) passed 12 of 12 on ``a90b751`` (983 s) with no ``../shared`` beside its clone at the start, so its lock step reported N/A there, and 12 of 12 on the record commit (877 s) with the lock step passing.
