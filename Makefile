@@ -182,7 +182,8 @@ check-xfinal:
 
 check-clock:
 	openroad -python -exit -no_init scripts/check_clock_tree.py $(BUILD)/final.odb \
-	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  --pending signoff/pending
 
 check-spares:
 	openroad -python -exit -no_init scripts/check_spares.py $(BUILD)/final.odb

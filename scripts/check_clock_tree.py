@@ -9,6 +9,9 @@ import tempfile
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import open_items  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 MODES = {
     "func": ROOT / "constraints" / "dcr_func.sdc",
@@ -363,6 +366,7 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
+    parser.add_argument("--pending", help="open-items file whose check_clock_tree:ITEM rows may fail")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                         help="parasitics of one corner, estimated from placement where absent")
     parser.add_argument("--jobs", type=int, default=4)
@@ -396,8 +400,8 @@ def main():
     report = Report()
     judge(runs, LIMITS, report)
     failed = report.failed()
-    print(f"check_clock_tree {'FAIL' if failed else 'PASS'}: {len(report.results) - len(failed)} passed, {len(failed)} failed")
-    sys.exit(1 if failed else 0)
+
+    sys.exit(open_items.verdict("check_clock_tree", len(report.results) - len(failed), failed, args.pending))
 
 
 main()

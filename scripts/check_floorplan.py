@@ -5,6 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import open_items  # noqa: E402
+
 import odb
 
 UTILIZATION_PCT = 53.0
@@ -544,16 +547,6 @@ def self_test(block, settings):
     return missed == 0 and len(faults) == 4
 
 
-def read_pending(path):
-    """Rows check_floorplan:ITEM of an open-items file, with their reasons."""
-    rows = {}
-    for line in Path(path).read_text().splitlines():
-        if line.startswith("check_floorplan:"):
-            key, _, reason = line.partition(" ")
-            rows[key.split(":", 1)[1]] = reason.strip()
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -582,19 +575,7 @@ def main():
     run_checks(block, settings, report, args.stage)
     failed = report.failed()
 
-    # Hold a failed item open where the open-items file lists it, and fail a row under which nothing fails
-    pending = read_pending(args.pending) if args.pending else {}
-    held = [name for name in failed if name in pending]
-    for name in held:
-        print(f"OPEN  {name}: listed in {args.pending}: {pending[name]}", flush=True)
-    stale = [name for name in pending if name not in failed]
-    for name in stale:
-        print(f"FAIL  pending/{name}: listed in {args.pending}, but it passes, so the row must go", flush=True)
-    unlisted = [name for name in failed if name not in pending]
-    verdict = "FAIL" if unlisted or stale else ("OPEN" if held else "PASS")
-    print(f"check_floorplan {verdict}: {len(report.results) - len(failed)} passed, {len(failed)} failed, "
-          f"{len(held)} of them open, {len(stale)} stale rows")
-    sys.exit(1 if verdict == "FAIL" else 0)
+    sys.exit(open_items.verdict("check_floorplan", len(report.results) - len(failed), failed, args.pending))
 
 
 main()
