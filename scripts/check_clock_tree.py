@@ -366,7 +366,7 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--pending", help="open-items file whose check_clock_tree:ITEM rows may fail")
+    parser.add_argument("--pending", help="open-items file whose check_clock_tree/ITEM rows may fail")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                         help="parasitics of one corner, estimated from placement where absent")
     parser.add_argument("--jobs", type=int, default=4)

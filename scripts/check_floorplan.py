@@ -553,7 +553,7 @@ def main():
     parser.add_argument("--settings", default="flow/dcr/setup.tcl")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--stage", choices=["place", "final"], default="place")
-    parser.add_argument("--pending", help="open-items file whose check_floorplan:ITEM rows may fail")
+    parser.add_argument("--pending", help="open-items file whose check_floorplan/ITEM rows may fail")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.database} and {args.settings}", flush=True)

@@ -4,12 +4,12 @@ from pathlib import Path
 
 
 def read_pending(path, check):
-    """Rows CHECK:ITEM of an open-items file, with their reasons."""
+    """Rows CHECK/ITEM of an open-items file, with their reasons."""
     rows = {}
     for line in Path(path).read_text().splitlines():
-        if line.startswith(check + ":"):
+        if line.startswith(check + "/"):
             key, _, reason = line.partition(" ")
-            rows[key.split(":", 1)[1]] = reason.strip()
+            rows[key.split("/", 1)[1]] = reason.strip()
     return rows
 
 
