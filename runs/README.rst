@@ -456,3 +456,13 @@ Each row is one run of the flow on the full-size design. The records beside this
      - 0 (DRC, LVS, router, antenna, strict antenna deck)
      - 1.289 (57.1%)
      - ``release-1.9.rst``
+   * - release-2.0
+     - 5c84c01
+     - ``make signoff`` from a fresh clone with the corrected ``rowvote`` case: revision A SIGNOFF PASS (29), bench 15 of 15, gatesim 22 of 22, coverage and mutants pass (28 of 30, 17 of 20); strict antenna 0 markers; the clock check failed on the unlisted ``shift`` items (listed at ``f1238bc``); revision B verdicts not in when recorded
+     - +0.268 (sign-off, slow)
+     - 0.0
+     - +0.096 (sign-off, fast)
+     - 0 at global route
+     - 0 (DRC, LVS, router, antenna, strict antenna deck)
+     - 1.289 (57.1%)
+     - ``release-2.0.rst``
