@@ -58,4 +58,4 @@ The layout is that of release 1.9 to every figure above, as expected at the same
 Not checked
 -----------
 
-The revision B levels, their project checks (base-layer XOR, spares, reset, scan) and their strict antenna checks had not finished when this record was written, so none of their results is given here. Their sign-off runs had then passed every check that had ended: 28 of the full variant, with DRC still running, and 13 of the flag-only variant, including ``bench`` (16 of 16) at both. The run's exit status and total time are not recorded.
+The revision B sign-off runs and their project checks (base-layer XOR, spares, reset, scan) had not finished when this record was written, so their verdicts are not given here. Their sign-off runs had then passed every check that had ended: 28 of the full variant, with DRC still running, and 26 of the flag-only variant, including ``bench`` (16 of 16) at both. The strict antenna check found no marker in the final GDS of either variant (2,635 s and 2,651 s at 2 threads). The run's exit status and total time are not recorded.
